@@ -35,8 +35,8 @@ The plan was reviewed before any design work by reviewers who had only the requi
    * - R5
      - With three lanes the beat-per-cycle pipeline gave 16 bytes per cycle.
      - serious
-     - The word queue packs words into groups of ``LANES`` across beats, and the bank map is conflict-free for three lanes too.
-     - ``workload`` (figure ``lanes``)
+     - The word queue packs words into groups of ``LANES`` across beats. With three lanes the bank map steps by 5 banks for each pair of lines, so a contiguous stream stays conflict-free after a lost cycle too (run 003 showed the loss with a step of 1).
+     - ``workload`` (figure ``lanes`` and the misaligned FP32 window), bank map enumeration in ``make model``
    * - R6
      - Delaying the macros' clock raised their 58 ps input hold need.
      - serious

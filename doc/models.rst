@@ -74,10 +74,15 @@ The model leaves out the following.
 * A flush request is taken only when no flush is in progress, which matches the interface document, where such a request is ignored.
 * The A1 threshold of six write-backs is not modelled.
 
+Bank map
+--------
+
+``model/bank_map.py`` enumerates every start word of a 4 KiB region for three and four lanes and checks that a contiguous stream never reads a bank in the cycle that the group issued six cycles earlier writes it, or five cycles earlier after one lost cycle. It also checks that the words of a group and the eight words of a line use different banks. ``make model`` runs it first. With three lanes and a step of 1 it fails (1,440 collisions after a lost cycle), which is the loss of run 003.
+
 Pipeline model
 --------------
 
-The pipeline model runs two lanes, four banks, two sets of two ways and two line-table entries. Lines A, B and C lie in set 0 and line D in set 1. Each line has two words here, word 0 in bank 0 (set 0) or bank 2 (set 1) and word 1 in bank 1 or bank 3, which is the design's bank map cut down to two sets. A victim read-out therefore takes two banks and a fill beat one. The word queue offers a group of one or two words whenever match can take one. A stream of four updates draws its words from A.0, A.1, B.0, C.0 and D.0, so that words of different lines share banks, one word can be updated several times, and both sets are used.
+The pipeline model runs two lanes, four banks, two sets of two ways and two line-table entries. Lines A, B and C lie in set 0 and line D in set 1. Each line has two words here, word 0 in bank 0 (set 0) or bank 2 (set 1) and word 1 in bank 1 or bank 3, which is the design's bank map cut down to two sets. The map's step over address bits 10 to 7 plays no part at this size, so the model holds for both lane counts' steps. A victim read-out therefore takes two banks and a fill beat one. The word queue offers a group of one or two words whenever match can take one. A stream of four updates draws its words from A.0, A.1, B.0, C.0 and D.0, so that words of different lines share banks, one word can be updated several times, and both sets are used.
 
 One rule firing is one core clock cycle. The rule evaluates every stage from the registers of the previous cycle, as the RTL would.
 

@@ -59,7 +59,7 @@ Bank slots
 
 Each data bank is a single-port SRAM, so in one cycle it reads or writes. Lookup keeps a reservation table for each bank, a shift register of the next seven cycles. A word issued in lookup reserves its bank for the read one cycle later (cycle 6) and for the write seven cycles later (cycle 12). Fill beats and victim reads take a slot one cycle later, ahead of new words. A word whose read or write would land on a taken slot waits, so a write always lands exactly in cycle 12 and nothing is ever buffered.
 
-The bank of a word is ``(address[6:3] + address[10:7]) mod 16`` and its entry in the bank is ``{set[7:1], way}``. A line's eight words are then in eight different banks, so a victim is read in one cycle and a fill beat writes four banks. For a contiguous stream with four lanes, the reads issued six cycles after a group land ``24 + 1`` or ``24 + 2`` words further on, which is 9 or 10 banks away, and the four words of each group spread the difference over 6 to 13 banks, never 0 mod 16. With three lanes the distance is 18 words and the difference lies between 1 and 6. A contiguous stream of any alignment therefore never puts a read and a write on one bank in one cycle. A column of a row-major FP64 matrix with a 2 KiB row pitch (256 columns) puts every element into one bank. Once writes start landing, every cycle holds one of them, so such a column runs at six words every twelve cycles. A 1 KiB pitch alternates between two banks.
+The bank of a word is ``(address[6:3] + step * address[10:7]) mod 16`` and its entry in the bank is ``{set[7:1], way}``, with a step of 1 for four lanes and 5 for three. A line's eight words are then in eight different banks, so a victim is read in one cycle and a fill beat writes four banks. For a contiguous stream with four lanes, the reads issued six cycles after a group land ``24 + 1`` or ``24 + 2`` words further on, which is 9 or 10 banks away, and the four words of each group spread the difference over 6 to 13 banks, never 0 mod 16. With three lanes the distance is 18 words. A step of 1 would put the difference between 1 and 6 banks, with no slack, so a cycle lost at a packet boundary would cause a chain of bank conflicts (runs/003). The step of 5 puts it between 5 and 14 banks, and a stream that has lost one cycle (15 words) still meets no write. A contiguous stream of any alignment therefore never puts a read and a write on one bank in one cycle, and ``model/bank_map.py`` checks this by enumeration for both lane counts, at full rate and after one lost cycle. A column of a row-major FP64 matrix with a 2 KiB row pitch (256 columns) puts every element into one bank. Once writes start landing, every cycle holds one of them, so such a column runs at six words every twelve cycles. A 1 KiB pitch alternates between two banks.
 
 Dependencies and forwarding
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -5,8 +5,12 @@ MODEL_THREADS := 4
 MODEL_TIMEOUT := 300
 MODELS := acc_lines acc_pipeline
 
-.PHONY: model
-model: $(MODELS:%=$(MODEL_BUILD)/%.log)
+.PHONY: model bank-map
+model: bank-map $(MODELS:%=$(MODEL_BUILD)/%.log)
+
+# The bank map against the read-to-write distance, by enumeration
+bank-map:
+	$(PYTHON) model/bank_map.py
 
 $(MODEL_BUILD)/%.c: model/%.m mk/model.mk
 	mkdir -p $(MODEL_BUILD)

@@ -84,7 +84,7 @@ module acc_crossbar
 
   // The eight words of a line sit in eight banks in a row, starting at this one
   function automatic logic [3:0] line_base(logic [7:0] set);
-    return {set[0], 3'b000} + set[4:1];
+    return {set[0], 3'b000} + 4'(bank_step(LANES) * int'(set[4:1]));
   endfunction
 
   function automatic logic [15:0] rotate_left(logic [15:0] value, logic [3:0] amount);

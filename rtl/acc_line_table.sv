@@ -151,7 +151,7 @@ module acc_line_table
       match_on_new[lane] = match_words[lane].update & match_new_line_valid & (line == match_new_line);
       for (int earlier = 0; earlier < LANES; earlier++) begin
         match_same_bank[lane][earlier] = (earlier < lane) & match_words[lane].update & match_words[earlier].update &
-                                         (bank_of(match_words[lane].address) == bank_of(match_words[earlier].address));
+                                         (bank_of(match_words[lane].address, LANES) == bank_of(match_words[earlier].address, LANES));
         match_same_word[lane][earlier] = (earlier < lane) & match_words[lane].update & match_words[earlier].update &
                                          (match_words[lane].address == match_words[earlier].address);
       end
@@ -329,7 +329,7 @@ module acc_line_table
       issue_valid[lane] = issue_now[lane];
       issue_applied[lane] = issue_now[lane] & lookup_words[lane].update & ~killed[lane];
       issue_killed[lane] = issue_now[lane] & killed[lane];
-      issue_bank[lane] = bank_of(lookup_words[lane].address);
+      issue_bank[lane] = bank_of(lookup_words[lane].address, LANES);
       issue_entry[lane] = {lookup_words[lane].address[13:7], way};
       issue_forward[lane] = has_entry[lane] & ((age[lane] == 3'd4) | (age[lane] == 3'd5));
       issue_source[lane] = {age_lane[lane], age[lane] == 3'd5};
@@ -518,7 +518,7 @@ module acc_line_table
     lookup_words <= match_words;
     for (int lane = 0; lane < LANES; lane++) begin
       lookup_bank_select[lane] <= '0;
-      lookup_bank_select[lane][bank_of(match_words[lane].address)] <= 1'b1;
+      lookup_bank_select[lane][bank_of(match_words[lane].address, LANES)] <= 1'b1;
     end
     lookup_same_bank <= match_same_bank;
     lookup_same_word <= match_same_word;

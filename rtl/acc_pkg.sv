@@ -35,8 +35,16 @@ package acc_pkg;
   } acc_word_t;
 
   // Cache geometry
-  function automatic logic [3:0] bank_of(logic [47:3] address);
-    return address[6:3] + address[10:7];
+  // A word's bank is its place in its pair of lines plus a step for each pair of lines in
+  // the 1 KiB block. With three lanes the step is 5, because with a step of 1 a contiguous
+  // stream's reads run only one bank clear of the writes issued six cycles earlier, and a
+  // single lost cycle then causes a chain of bank conflicts.
+  function automatic int bank_step(int lanes);
+    return (lanes == 3) ? 5 : 1;
+  endfunction
+
+  function automatic logic [3:0] bank_of(logic [47:3] address, int lanes);
+    return address[6:3] + 4'(bank_step(lanes) * int'(address[10:7]));
   endfunction
 
   function automatic logic [7:0] set_of(logic [47:3] address);

@@ -415,7 +415,7 @@ module acc_cache_tb;
             logic [3:0]  bank;
             logic [63:0] value;
             operand_record_t operand;
-            bank = bank_of(word.address);
+            bank = bank_of(word.address, LANES);
             value = apply(word, reference_word(word.address));
             operand = operand_history[(cycle - 5) % 16][lane];
             if (retire_elements[lane] !== word.elements) begin
