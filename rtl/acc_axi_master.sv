@@ -110,7 +110,7 @@ module acc_axi_master (
 
   acc_clock_gate read_request_gate (
     .clk         (clk),
-    .enable      (read_request),
+    .enable      (read_request | rst),
     .test_enable (test_enable),
     .gated_clk   (read_request_clk)
   );
@@ -118,8 +118,13 @@ module acc_axi_master (
   logic [2:0]  read_id_q;
   logic [47:6] read_line_q;
 
+  // IDs and the burst-end bits are reset, so no control output is unknown after reset
   always_ff @(posedge read_request_clk) begin
-    read_id_q <= read_request_id;
+    if (rst) begin
+      read_id_q <= '0;
+    end else begin
+      read_id_q <= read_request_id;
+    end
     read_line_q <= read_request_line;
   end
 
@@ -131,7 +136,7 @@ module acc_axi_master (
 
   acc_clock_gate write_request_gate (
     .clk         (clk),
-    .enable      (write_request),
+    .enable      (write_request | rst),
     .test_enable (test_enable),
     .gated_clk   (write_request_clk)
   );
@@ -140,7 +145,11 @@ module acc_axi_master (
   logic [47:6] write_line_q;
 
   always_ff @(posedge write_request_clk) begin
-    write_id_q <= write_request_id;
+    if (rst) begin
+      write_id_q <= '0;
+    end else begin
+      write_id_q <= write_request_id;
+    end
     write_line_q <= write_request_line;
   end
 
@@ -152,7 +161,7 @@ module acc_axi_master (
 
   acc_clock_gate write_data_gate (
     .clk         (clk),
-    .enable      (write_data_load),
+    .enable      (write_data_load | rst),
     .test_enable (test_enable),
     .gated_clk   (write_data_clk)
   );
@@ -160,9 +169,14 @@ module acc_axi_master (
   logic write_strobe_q;
 
   always_ff @(posedge write_data_clk) begin
+    if (rst) begin
+      m_axi_wlast <= 1'b0;
+      write_strobe_q <= 1'b0;
+    end else begin
+      m_axi_wlast <= write_data_last;
+      write_strobe_q <= !write_data_void;
+    end
     m_axi_wdata <= write_data;
-    m_axi_wlast <= write_data_last;
-    write_strobe_q <= !write_data_void;
   end
 
   assign m_axi_wstrb = {32{write_strobe_q}};

@@ -455,6 +455,7 @@ module acc_crossbar
   logic [15:0][63:0] bank_write_data;
 
   logic [15:0]       enable_next;
+  logic [15:0]       access_next;
   logic [15:0]       write_enable_next;
   logic [15:0][7:0]  address_next;
   logic [15:0][63:0] data_next;
@@ -464,10 +465,12 @@ module acc_crossbar
       logic [7:0]  address;
       logic [63:0] data;
       logic        read_hit;
+      logic        issue_near;
       logic        fill_hit;
       logic        victim_hit;
 
       read_hit = 1'b0;
+      issue_near = 1'b0;
       address = '0;
       data = '0;
 
@@ -476,6 +479,9 @@ module acc_crossbar
         if (issue_applied[lane] && issue_bank[lane] == 4'(bank)) begin
           read_hit = 1'b1;
           address = address | issue_entry[lane];
+        end
+        if (issue_bank[lane] == 4'(bank)) begin
+          issue_near = 1'b1;
         end
       end
 
@@ -499,6 +505,7 @@ module acc_crossbar
       end
 
       enable_next[bank] = read_hit | write_next[bank] | fill_hit | victim_hit;
+      access_next[bank] = issue_near | write_next[bank] | fill_hit | victim_hit;
       write_enable_next[bank] = write_next[bank] | fill_hit;
       address_next[bank] = address;
       data_next[bank] = data;
@@ -517,9 +524,12 @@ module acc_crossbar
     logic access_clk;
     logic data_clk;
 
+    // The access gate opens for every bank that a word in lookup maps to, issued or not,
+    // because the issue decision comes too late for a gate enable. The address and write
+    // registers count only when bank_enable is set.
     acc_clock_gate u_access_gate (
       .clk         (clk),
-      .enable      (enable_next[bank]),
+      .enable      (access_next[bank]),
       .test_enable (test_enable),
       .gated_clk   (access_clk)
     );

@@ -123,7 +123,9 @@ module acc_tag (
     logic flags_clk;
     logic flags_enable;
 
-    assign flags_enable = rst | (create & (lookup_set[7:4] == 4'(group))) | (clear & (clear_set[7:4] == 4'(group)));
+    // The gate opens for the group of the set in lookup whether or not it creates an entry,
+    // because create comes too late for a gate enable. The flops take their own conditions.
+    assign flags_enable = rst | (lookup_set[7:4] == 4'(group)) | (clear & (clear_set[7:4] == 4'(group)));
 
     acc_clock_gate u_flags_gate (
       .clk         (clk),
@@ -230,7 +232,6 @@ module acc_tag (
   logic         port_write;
   logic [7:0]   port_address;
   logic [1:0][33:0] port_data;
-  logic         port_clk;
 
   // Allocation write first, then the flush pass, a re-read for lookup and the read for match
   logic         victim_way;
@@ -266,14 +267,10 @@ module acc_tag (
     end
   end
 
-  acc_clock_gate u_port_gate (
-    .clk         (clk),
-    .enable      (port_enable),
-    .test_enable (test_enable),
-    .gated_clk   (port_clk)
-  );
-
-  always_ff @(posedge port_clk) begin
+  // The port registers load in every cycle. Their values count only when tag_enable is set,
+  // and a clock gate here would put the allocation decision on its enable, which must arrive
+  // a gate and a branch of the clock tree ahead of the registers.
+  always_ff @(posedge clk) begin
     tag_write <= port_write;
     tag_address <= port_address;
     tag_write_data <= port_data;

@@ -440,6 +440,22 @@ module acc_word_queue
     end
   end
 
+  // An entry's gate opens for every word that arrives at it, also for a word that goes
+  // straight on to the group. The take decision comes too late for a gate enable, and
+  // an entry past the queue's count holds nothing.
+  logic [DEPTH-1:0] entry_arrive;
+
+  always_comb begin
+    for (int index = 0; index < DEPTH; index++) begin
+      entry_arrive[index] = 1'b0;
+      for (int position = 0; position < 4; position++) begin
+        if (wrap(int'(write_base) + position) == POINTER_BITS'(index) && position_valid[position]) begin
+          entry_arrive[index] = 1'b1;
+        end
+      end
+    end
+  end
+
   for (genvar index = 0; index < DEPTH; index++) begin : g_entry
     acc_word_t entry_next;
 
@@ -454,7 +470,7 @@ module acc_word_queue
 
     acc_clock_gate entry_gate (
       .clk         (clk),
-      .enable      (entry_write[index]),
+      .enable      (entry_arrive[index]),
       .test_enable (test_enable),
       .gated_clk   (entry_clk[index])
     );
@@ -462,7 +478,9 @@ module acc_word_queue
     acc_word_t stored;
 
     always_ff @(posedge entry_clk[index]) begin
-      stored <= entry_next;
+      if (entry_write[index]) begin
+        stored <= entry_next;
+      end
     end
 
     assign entry[index] = stored;
