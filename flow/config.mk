@@ -63,3 +63,19 @@ export POST_DETAIL_PLACE_TCL = $(ACC_FLOW)/place_repair.tcl
 # Routing layers
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# Clock tree
+# The macros' clock pins come off the tree for the build and are tapped back above
+# their registers' leaves afterwards. Repair after the tree runs in our own hook,
+# with the port budgets taken from the built tree.
+export PRE_CTS_TCL = $(ACC_FLOW)/clock_tree.tcl
+export POST_CTS_TCL = $(ACC_FLOW)/after_clock_tree.tcl
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+	-apply_ndr root_only -root_buf BUFx24_ASAP7_75t_SL -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 10
+export TNS_END_PERCENT = 10
+
+# Final database and GDS
+# The fakeram macros have no layout, so their cells stay empty in the GDS.
+export GDS_ALLOW_EMPTY = fakeram.*

@@ -75,3 +75,34 @@ place: floorplan
 check-floorplan: place
 	$(ORFS) run RUN_SCRIPT=flow/describe_floorplan.tcl RUN_LOG_NAME_STEM=3_8_describe
 	python3 scripts/check_floorplan.py $(FLOW_REPORTS)/floorplan.json
+
+# Clock tree, routing and the final database
+CTS_FILES := flow/clock_tree.tcl flow/after_clock_tree.tcl
+CTS_SETTINGS := CTS_[A-Z_]*|[A-Z_]*CTS_TCL|SKIP_CTS_REPAIR_TIMING|[A-Z]*_SLACK_MARGIN|TNS_END_PERCENT
+GRT_FILES := flow/layer_rc.tcl
+GRT_SETTINGS := [A-Z_]*GLOBAL_ROUTE[A-Z_]*|SKIP_INCREMENTAL_REPAIR|ROUTING_LAYER_ADJUSTMENT
+ROUTE_FILES := flow/layer_rc.tcl
+ROUTE_SETTINGS := [A-Z_]*DETAIL_ROUTE[A-Z_]*|DETAILED_ROUTE_[A-Z_]*|FILL_CELLS
+FINAL_FILES := flow/layer_rc.tcl
+FINAL_SETTINGS := [A-Z_]*FINAL[A-Z_]*|GDS_[A-Z_]*|USE_FILL|SKIP_REPORT_METRICS
+FINAL_ODB := $(FLOW_RESULTS)/6_final.odb
+
+.PHONY: cts grt route final
+
+cts: place
+	$(call stage_run,cts,$(CTS_FILES),$(CTS_SETTINGS),$(FLOW_STAMPS)/place,\
+	  $(ORFS) clean_cts && $(ORFS) do-cts)
+
+grt: cts
+	$(call stage_run,grt,$(GRT_FILES),$(GRT_SETTINGS),$(FLOW_STAMPS)/cts,\
+	  $(ORFS) clean_route && $(ORFS) do-5_1_grt)
+
+route: grt
+	$(call stage_run,route,$(ROUTE_FILES),$(ROUTE_SETTINGS),$(FLOW_STAMPS)/grt,\
+	  rm -f $(FLOW_RESULTS)/5_2_* $(FLOW_RESULTS)/5_3_* $(FLOW_RESULTS)/5_route.* && \
+	  $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+
+final: route
+	$(call stage_run,final,$(FINAL_FILES),$(FINAL_SETTINGS),$(FLOW_STAMPS)/route,\
+	  $(ORFS) clean_finish && $(ORFS) do-finish && $(ORFS) gds)
+	@echo "final database: $(FINAL_ODB)"
