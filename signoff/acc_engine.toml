@@ -3,6 +3,9 @@ include = "signoff/acc_engine.limits.toml"
 design = "design.json"
 patience = 4
 
+[vars]
+power_run = "workload"
+
 [files]
 synth = "build/flow/results/asap7/acc_engine/base/1_synth.v"
 odb = "build/flow/results/asap7/acc_engine/base/6_final.odb"
@@ -37,7 +40,8 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after floorplan and stitched after global placement"
 
+# The power run is the workload; -D power_run=idle measures the idle run's window instead
 [power]
-workload = "test=workload"
-from_ns = "workload_from_ns"
-to_ns = "workload_to_ns"
+workload = "test=$power_run"
+from_ns = "${power_run}_from_ns"
+to_ns = "${power_run}_to_ns"
