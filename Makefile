@@ -9,7 +9,7 @@ UNIT_TESTS := lane-test front-test cache-test miss-test ring-test
 
 include $(sort $(wildcard mk/*.mk))
 
-.PHONY: help test ci ci-function ci-flow signoff-function signoff-early unit
+.PHONY: help test ci ci-function ci-flow signoff-function signoff-early unit signoff own-checks views
 
 help:
 	@echo "make test       the sign-off command's lock, design and bench checks on the RTL"
@@ -19,6 +19,9 @@ help:
 	@echo "                the floorplan check and the early sign-off, the last three beside the rest"
 	@echo "make model      Murphi protocol models (outside CI)"
 	@echo "make place      the flow through timed global placement"
+	@echo "make final      the flow to the routed database and GDS"
+	@echo "make views      hand-off views in build/views: GDS, LEF, Liberty (SS and FF), netlist, SPEF, SDC"
+	@echo "make signoff    the block from this checkout to GDS, the sign-off command and our own checks"
 
 # Function
 signoff-function:
@@ -45,3 +48,28 @@ ci-flow:
 # The flow takes eight cores and the benches four, side by side
 ci:
 	$(MAKE) --no-print-directory -j 2 ci-function ci-flow
+
+# Hand-off views. Each corner's timing view is written in a session of its own,
+# because with both loaded the fast view takes the slow clock-to-output.
+VIEWS := build/views
+
+views: final
+	$(ORFS) do-generate_abstract CORNERS=slow
+	$(ORFS) do-generate_abstract CORNERS=fast
+	mkdir -p $(VIEWS)
+	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/6_final.sdc $(VIEWS)/
+	cp $(FLOW_RESULTS)/6_final.spef $(FLOW_RESULTS)/acc_engine.lef $(VIEWS)/
+	cp $(FLOW_RESULTS)/acc_engine_slow.lib $(FLOW_RESULTS)/acc_engine_fast.lib $(VIEWS)/
+
+# Whole sign-off: the command on the final database, then every check of our own,
+# each run even when another fails
+OWN_CHECKS := layout-checks scan-shift reset-x idle-power
+
+own-checks:
+	$(MAKE) --no-print-directory -k $(OWN_CHECKS)
+
+signoff: views
+	mkdir -p build/signoff
+	$(SIGNOFF) run $(CONFIG) --out build/signoff/acc_engine -j 8; echo $$? > build/signoff/acc_engine.status
+	$(MAKE) --no-print-directory own-checks
+	test "$$(cat build/signoff/acc_engine.status)" = 0

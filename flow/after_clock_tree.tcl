@@ -67,37 +67,54 @@ proc launching_registers {inst} {
   return [lsort -unique $registers]
 }
 
-# Macro clock taps
-# Each macro is clocked from the ungated tree net one level above the leaves of the
-# registers that launch into it, so its clock arrives a buffer or a gate earlier. That
-# pays for the macros' 50 ps input hold out of the setup of those short paths.
-foreach entry $::acc_macro_clocks {
-  lassign $entry name pin original
-  set inst [$block findInst $name]
-  set leaves {}
-  foreach register [launching_registers $inst] {
-    dict incr leaves [[[$register findITerm CLK] getNet] getName]
-  }
-  if {![dict size $leaves]} {
-    utl::error FLW 973 "macro $name has no register at its inputs"
-  }
-  set leaf [lindex [lsort -integer -decreasing -stride 2 -index 1 $leaves] 0]
-  set tap [$block findNet $leaf]
-  set driver [net_driver $tap]
-  if {$driver ne ""} {
-    set tap [clock_input_net [$driver getInst]]
-  }
-  while {[is_gated $tap]} {
-    set tap [clock_input_net [[net_driver $tap] getInst]]
-  }
-  [$inst findITerm $pin] connect $tap
-  utl::info FLW 974 "macro $name clocked from [$tap getName] above leaf $leaf"
-}
-
-# Repair with the tree in place
+# Propagated clocks
 # SDC_FILE is unset by now, so the constraints come under our own name.
 set ::clock_tree_built 1
 source $::env(ACC_SDC_FILE)
+estimate_parasitics -placement
+
+proc clock_arrival {pin} {
+  return [get_property $pin arrival_max_rise]
+}
+
+proc driver_pin {iterm} {
+  return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+
+# Macro clock taps
+# Each macro is clocked from the deepest ungated tree net that arrives at least
+# 40 ps before the earliest register that launches into it. That pays for the
+# macros' 50 ps input hold out of the setup of those short paths.
+set lead 40.0
+foreach entry $::acc_macro_clocks {
+  lassign $entry name pin original
+  set inst [$block findInst $name]
+  set earliest ""
+  foreach register [launching_registers $inst] {
+    set arrival [clock_arrival [get_pins [$register getName]/CLK]]
+    if {$earliest eq "" || $arrival < [lindex $earliest 1]} {
+      set earliest [list $register $arrival]
+    }
+  }
+  if {$earliest eq ""} {
+    utl::error FLW 973 "macro $name has no register at its inputs"
+  }
+  lassign $earliest register register_arrival
+  set tap [[$register findITerm CLK] getNet]
+  set tap_arrival 0.0
+  while {[set driver [net_driver $tap]] ne ""} {
+    set tap_arrival [clock_arrival [driver_pin $driver]]
+    if {![is_gated $tap] && $tap_arrival <= $register_arrival - $lead} {
+      break
+    }
+    set tap [clock_input_net [$driver getInst]]
+  }
+  [$inst findITerm $pin] connect $tap
+  utl::info FLW 974 [format "macro %s clocked from %s, %.1f ps ahead of register %s" \
+    $name [$tap getName] [expr {$register_arrival - $tap_arrival}] [$register getName]]
+}
+
+# Repair with the tree in place
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement

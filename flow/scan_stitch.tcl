@@ -20,12 +20,18 @@ foreach inst [$block getInsts] {
     utl::error FLW 952 "[$inst getName] is clocked from '$clock', not from core_clk or ring_clk"
   }
   lassign [$inst getLocation] x y
-  dict lappend domains $clock [list $x $y $inst]
+  set branch [[[$inst findITerm CLK] getNet] getName]
+  dict lappend domains $clock [list $x $y $inst $branch]
 }
 
 # Cut a domain into strips of equal count from west to east. A chain runs north
 # through the west half of its strip and back south through the east half, so
 # both of its ends lie near the scan pins on the south edge.
+#
+# Flops of one clock branch (one gate's output, or the free clock) stay together,
+# in the order in which the path first meets the branch. Neighbours on different
+# branches can be a gate and a few tree levels apart in clock arrival, and each
+# such step needs hold buffers in shift mode.
 proc order_chains {flops count} {
   set flops [lsort -integer -index 0 $flops]
   set total [llength $flops]
@@ -35,7 +41,11 @@ proc order_chains {flops count} {
     set half [expr {[llength $strip] / 2}]
     set north [lsort -integer -index 1 [lrange $strip 0 [expr {$half - 1}]]]
     set south [lsort -integer -decreasing -index 1 [lrange $strip $half end]]
-    lappend chains [lmap flop [concat $north $south] {lindex $flop 2}]
+    set branches [dict create]
+    foreach flop [concat $north $south] {
+      dict lappend branches [lindex $flop 3] [lindex $flop 2]
+    }
+    lappend chains [concat {*}[dict values $branches]]
   }
   return $chains
 }

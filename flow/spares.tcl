@@ -9,15 +9,17 @@ set core [$block getCoreArea]
 set pitch [expr {round($::plan(spare_pitch) * $dbu)}]
 set reach [expr {round($::plan(spare_reach) * $dbu)}]
 
-# One group, about 3 um2. ASAP7 has no 2:1 mux cell, so AO22 with one of the
-# group's inverters on the select serves as one.
+# One group, about 3.7 um2. ASAP7 has no 2:1 mux cell, so AO22 with one of the
+# group's inverters on the select serves as one. The groups come to about 2.5%
+# of the placed cell area, because the clock tree and repair add 10 to 20% to it
+# and the spares must stay at 2% of the final area.
 set group_cells {
-  NAND2x1_ASAP7_75t_R 6
-  NOR2x1_ASAP7_75t_R 6
-  INVx2_ASAP7_75t_R 4
-  AO21x1_ASAP7_75t_R 3
-  OA21x2_ASAP7_75t_R 3
-  AO22x1_ASAP7_75t_R 3
+  NAND2x1_ASAP7_75t_R 8
+  NOR2x1_ASAP7_75t_R 8
+  INVx2_ASAP7_75t_R 6
+  AO21x1_ASAP7_75t_R 4
+  OA21x2_ASAP7_75t_R 4
+  AO22x1_ASAP7_75t_R 4
   BUFx4_ASAP7_75t_R 3
   SDFHx1_ASAP7_75t_R 1
 }
