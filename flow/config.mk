@@ -79,3 +79,7 @@ export TNS_END_PERCENT = 10
 # Final database and GDS
 # The fakeram macros have no layout, so their cells stay empty in the GDS.
 export GDS_ALLOW_EMPTY = fakeram.*
+
+# Routing
+# Detailed routing runs on twelve threads, when nothing else of the flow runs.
+export DETAILED_ROUTE_THREADS = 12

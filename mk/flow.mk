@@ -86,6 +86,7 @@ ROUTE_SETTINGS := [A-Z_]*DETAIL_ROUTE[A-Z_]*|DETAILED_ROUTE_[A-Z_]*|FILL_CELLS
 FINAL_FILES := flow/layer_rc.tcl
 FINAL_SETTINGS := [A-Z_]*FINAL[A-Z_]*|GDS_[A-Z_]*|USE_FILL|SKIP_REPORT_METRICS
 FINAL_ODB := $(FLOW_RESULTS)/6_final.odb
+ROUTE_CORES := $(shell sed -n 's/^export DETAILED_ROUTE_THREADS = //p' flow/config.mk)
 
 .PHONY: cts grt route final
 
@@ -100,7 +101,7 @@ grt: cts
 route: grt
 	$(call stage_run,route,$(ROUTE_FILES),$(ROUTE_SETTINGS),$(FLOW_STAMPS)/grt,\
 	  rm -f $(FLOW_RESULTS)/5_2_* $(FLOW_RESULTS)/5_3_* $(FLOW_RESULTS)/5_route.* && \
-	  $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	  $(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
 final: route
 	$(call stage_run,final,$(FINAL_FILES),$(FINAL_SETTINGS),$(FLOW_STAMPS)/route,\
