@@ -4,7 +4,7 @@ SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF ?= signoff
 CONFIG := signoff/acc_engine.toml
-SIGNOFF_FUNCTION := lock,design,bench
+SIGNOFF_FUNCTION := lock,design,bench,mutants,coverage
 UNIT_TESTS := lane-test front-test cache-test miss-test ring-test
 
 include $(sort $(wildcard mk/*.mk))
@@ -12,7 +12,7 @@ include $(sort $(wildcard mk/*.mk))
 .PHONY: help test ci ci-function ci-flow signoff-function signoff-early unit signoff own-checks views
 
 help:
-	@echo "make test       the sign-off command's lock, design and bench checks on the RTL"
+	@echo "make test       the sign-off command's lock, design, bench, mutants and coverage checks on the RTL"
 	@echo "make bench      the bench's twelve runs on the RTL, with their figures"
 	@echo "make unit       the unit benches of the RTL blocks"
 	@echo "make ci         everything CI runs: unit, test, the flow through global placement,"

@@ -73,7 +73,7 @@ Every output comes straight from a flip-flop, and every input other than a ready
    * - ``scan_in[16:0]``, ``scan_out[16:0]``
      - in, out
      - 
-     - scan chains 0 to 15 on ``core_clk``, chain 16 on ``ring_clk``
+     - scan chains 0 to 15 on ``core_clk``, chain 16 on ``ring_clk``. ``scan_out`` is undefined while ``scan_en`` is 0
 
 The AXI4 signals are ``m_axi_aw{valid,ready,id[3:0],addr[47:0],len[7:0],size[2:0],burst[1:0],cache[3:0],prot[2:0]}``, ``m_axi_w{valid,ready,data[255:0],strb[31:0],last}``, ``m_axi_b{valid,ready,id[3:0],resp[1:0]}``, ``m_axi_ar{valid,ready,id[3:0],addr[47:0],len[7:0],size[2:0],burst[1:0],cache[3:0],prot[2:0]}`` and ``m_axi_r{valid,ready,id[3:0],data[255:0],resp[1:0],last}``.
 
@@ -389,6 +389,7 @@ Other patterns run slower.
 * 4-byte elements that are not neighbours in memory take one lane each, so a strided FP32 message runs at half rate.
 * A stride of 32 bytes or more needs a new line for every one or two elements and is bound by the one tag lookup per cycle.
 * An element that depends on an update issued fewer than four cycles earlier waits, so repeated updates to one element run at one every four cycles.
+* Rows with a gap between them can place two words of one group on one bank, and such a group takes two cycles. Only contiguous messages are sure to meet the bank condition.
 * A miss stops issue until its fill returns, so a cold contiguous stream moves one line per fill round trip (0.2 bytes per cycle at a 300-cycle round trip).
 
 Counting from cycle 0, in which a beat sits in the ingress register, a hit is written into its cache bank in cycle 12, or in cycle 13 when one half of its 8-byte word waited for the next beat.

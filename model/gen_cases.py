@@ -47,6 +47,7 @@ OP_FIGURE = 0x16
 OP_STRAY = 0x17
 OP_LABEL = 0x18
 OP_EXPECT = 0x19
+OP_TRAFFIC = 0x1A
 OP_END = 0xFF
 PROGRAM_MAGIC = 0xACC0BE4C00000001
 PROGRAM_WORDS = 32768
@@ -150,8 +151,10 @@ class Program:
     def ring_write_error(self, address, data=0):
         self._ring(OP_RING, WRITE, address, data, expected_code=ERROR)
 
-    def pass_word(self, word):
-        self.emit(OP_PASS, b=word & MASK64)
+    def pass_word(self, word, refused=False):
+        """A word for the ring. A refused word is a request for this node that
+        arrives while it serves another, and is answered at once with the error code."""
+        self.emit(OP_PASS, a=int(refused), b=word & MASK64)
 
     def descriptor(self, message, descriptor):
         bits = descriptor.bits()
@@ -231,6 +234,13 @@ class Program:
 
     def expect(self, record):
         self.emit(OP_EXPECT, c=record)
+
+    def traffic_mark(self):
+        self.emit(OP_TRAFFIC)
+
+    def traffic_expect(self, name, reads, writes):
+        """Fills and write-backs since the mark, once host memory is quiet."""
+        self.emit(OP_TRAFFIC, a=1, b=reads | writes << 32, data=text_bits(name))
 
     # flush
 
@@ -382,6 +392,34 @@ def contiguous(base, count, element_type, op, rows=1):
     return Descriptor(base, size, 0, count // rows, rows, element_type, op)
 
 
+class CacheLines:
+    """The lines of each set, most recently used first, as the replacement rule
+    keeps them. It holds only while one access at a time is in flight."""
+
+    def __init__(self):
+        self.sets = {}
+
+    def update(self, address):
+        """One update. Returns the fills and write-backs that it causes."""
+        line = address >> 6
+        lines = self.sets.setdefault(line & 0xFF, [])
+        for entry in lines:
+            if entry[0] == line:
+                lines.remove(entry)
+                lines.insert(0, [line, True])
+                return 0, 0
+        written = 0
+        if len(lines) == 2:
+            written = int(lines.pop()[1])
+        lines.insert(0, [line, True])
+        return 1, written
+
+    def flush(self):
+        for lines in self.sets.values():
+            for entry in lines:
+                entry[1] = False
+
+
 def moderate_fp64(generator):
     return fp64(generator.uniform(-100.0, 100.0))
 
@@ -443,10 +481,58 @@ def run_idle():
     return program
 
 
+def replacement(program, region):
+    """Every set through a fixed order of hits and misses from an empty cache,
+    with the fills and write-backs of each step counted against the rule."""
+    lines = CacheLines()
+    tags = [region + 0x4000 * tag for tag in range(4)]
+    program.timing(read=(2, 6), write=(2, 6))
+
+    def step(name, message, descriptor):
+        program.label(name)
+        program.descriptor(message, descriptor)
+        program.checkpoint_at(message, message, 0)
+        count = descriptor.inner_count * descriptor.outer_count
+        reads = writes = 0
+        for position in range(count):
+            filled, written = lines.update(descriptor.address(position % descriptor.inner_count,
+                                                              position // descriptor.inner_count))
+            reads += filled
+            writes += written
+        program.traffic_mark()
+        program.packet(message, message, [program.junk(40) for _ in range(count)], exact=True)
+        program.wait()
+        program.traffic_expect(name, reads, writes)
+
+    def flush():
+        program.flush()
+        lines.flush()
+
+    def every_set(tag):
+        return Descriptor(tag, 64, 0, 256, 1, INT64, SUM)
+
+    step("first tag", 20, every_set(tags[0]))
+    step("second tag", 21, every_set(tags[1]))
+    flush()
+    step("first tag again", 22, every_set(tags[0]))
+    step("third tag", 23, every_set(tags[2]))
+    step("first tag kept", 24, every_set(tags[0]))
+
+    # Every word twice, so that the group that misses on a new line also
+    # holds a word that waits for its own earlier update. The miss evicts a
+    # dirty line, whose read must come before that word issues.
+    step("dependents beside dirty victims", 25, Descriptor(tags[3], 8, -8, 2, 512, INT64, SUM))
+    flush()
+    program.check_touched()
+
+
 def run_misses():
-    """Cold streams that evict dirty lines, a flush, host memory checked."""
+    """The replacement order, cold streams that evict dirty lines, a flush, host memory checked."""
     program = Program("misses", seed=3, watchdog_us=600)
     base = 0x000123440000
+
+    # The cache is empty after the reset, as the replacement steps need
+    replacement(program, base + 0x100000)
     chunks = [base + 0x4000 * index for index in range(6)]
 
     program.fill(chunks[1], 256, FP64, seed=0x51)
@@ -610,7 +696,7 @@ INT32_SPECIALS = [
 
 
 def run_types():
-    """Every type and operation on special values, and same-bank columns."""
+    """Every type and operation on special values, same-bank columns and packet tails."""
     program = Program("types", seed=5, watchdog_us=600)
     program.timing(read=(6, 20), write=(6, 20), gaps=10, cpl_ready=80)
     base = 0x3C0000000000
@@ -701,6 +787,57 @@ def run_types():
         message += 1
     program.wait()
 
+    # FP sums whose operands have an exponent one bit away from all ones, or
+    # are infinite, against moderate and infinite partners. Each pair comes
+    # three times in a row, so that every lane adds it.
+    program.label("near infinity")
+    program.timing(read=(6, 20), write=(6, 20))
+    near_base = base + 0x400000
+    for element_type, exponent_bits, fraction_bits in ((FP64, 11, 52), (FP32, 8, 23)):
+        top = (1 << exponent_bits) - 1
+        sign = 1 << (exponent_bits + fraction_bits)
+        near = [(top ^ (1 << bit)) << fraction_bits | fraction
+                for bit in range(exponent_bits) for fraction in (0, 1)]
+        near += [value | sign for value in near]
+        infinities = [top << fraction_bits, top << fraction_bits | sign]
+        encode = fp64 if element_type == FP64 else fp32
+        partners = [encode(1.0), encode(-3.0)] + infinities
+        pairs = [(memory, element) for element in near + infinities for memory in partners]
+        pairs += [(memory, element) for memory in near for element in partners]
+        pairs = [pair for pair in pairs for _ in range(3)]
+        size = element_size(element_type)
+        address = near_base + 0x10000 * (element_type == FP32)
+        program.set_elements(address, size, [memory for memory, _ in pairs])
+        program.descriptor(message, contiguous(address, len(pairs), element_type, SUM))
+        program.checkpoint_at(message, message, 0)
+        program.packet(message, message, [element for _, element in pairs])
+        regions.append((address, size * len(pairs)))
+        message += 1
+    program.wait()
+
+    # Contiguous FP32 packets of every length, back to back, so that a packet
+    # whose last beat ends on the first half of a word is followed at once by
+    # the next packet. Descending and gapped rows take the same lengths.
+    program.label("packet tails")
+    program.timing(read=(6, 20), write=(6, 20), noisy=False)
+    tail_base = base + 0x500000
+    variants = [(0, 4, 0, 1), (4, 4, 0, 1), (0x800, -4, 0, 1), (0x804, -4, 0, 1), (0, 4, 4, 13), (4, 4, 8, 11)]
+    for number, (offset, stride, gap, inner) in enumerate(variants):
+        outer = 2 if inner > 1 else 1
+        inner = 17 if inner == 1 else inner
+        address = tail_base + 0x1000 * number + offset
+        descriptor = Descriptor(address, stride, gap, inner, outer, FP32, SUM)
+        program.descriptor(message, descriptor)
+        low = min(descriptor.address(index % inner, index // inner) for index in range(inner * outer))
+        program.set_elements(low & ~7, 4, [moderate_fp32(program.random) for _ in range(0x40)])
+        program.checkpoint_at(130 + number, message, 0)
+        for length in range(1, 18):
+            values = [moderate_fp32(program.random) for _ in range(length)]
+            program.packet(message, 130 + number, values, per_beat=[8, 5, 7, 3][length % 4], exact=True)
+        regions.append((low & ~7, 0x100))
+        message += 1
+    program.wait()
+
     program.flush()
     for address, length in regions:
         program.check(address, length)
@@ -747,6 +884,12 @@ def run_errors():
     program.packet(0, 2, values[:4])
     program.packet(1, 3, [fp32(2.0 + index) for index in range(5)])
     program.packet(1, 4, [fp32(1.0)] * 7)
+
+    # The outer index runs past 65535 at the end of the largest message
+    tall = Descriptor(base + 0x3000, 8, 0, 1, 65535, INT64, SUM)
+    program.descriptor(6, tall)
+    program.checkpoint(17, Checkpoint(0, 65533, tall.address(0, 65533)))
+    program.packet(6, 17, [index + 1 for index in range(12)])
 
     # A beat above its capacity is dropped whole
     program.label("count above capacity")
@@ -836,6 +979,7 @@ def run_errors():
     program.check(base + 0x1000, 0x1000)
     program.check(base + 0x2000, 0x200)
     program.check_words([evicted + 0x4000 * index for index in range(3)])
+    program.check_words([tall.address(0, outer) for outer in range(65530, 65535)])
 
     # A middle beat first after a core reset
     program.label("core reset")
@@ -904,7 +1048,7 @@ def random_descriptor(generator, region, span=0x8000):
 
 
 def run_registers():
-    """Every register read back, the ring passing words on, packets out of order."""
+    """Every register read back, the ring passing words on, packets out of order, completions held back."""
     program = Program("registers", seed=7, watchdog_us=800)
     program.timing(read=(5, 25), write=(5, 25), gaps=5, cpl_ready=90)
     generator = program.random
@@ -976,6 +1120,17 @@ def run_registers():
     stride_word = program.model.ring_read(descriptor_address(5, 1))[1]
     program.ring_join(READ, descriptor_address(5, 1), expected_data=stride_word, lost=False)
 
+    # Requests for this node behind one that it is still serving
+    program.label("requests while busy")
+    for address in (REG_STATUS, descriptor_address(7, 2), checkpoint_address(8, 1)):
+        expected = program.model.ring_read(address)[1]
+        program._ring(OP_RING, READ, address, background=True)
+        for code in (READ, WRITE):
+            program.pass_word(code << 62 | generator.getrandbits(8) << 48 | 0x1000 << 32 | generator.getrandbits(32),
+                              refused=True)
+        program.ring_join(READ, address, expected_data=expected, lost=False)
+    program.ring_read(descriptor_address(7, 2))
+
     # Packets of one message in any order, each from its own checkpoint
     program.label("packets out of order")
     region = 0x00001F440000
@@ -1013,6 +1168,22 @@ def run_registers():
                     values.append(generator.getrandbits(32))
             program.packet(message, index, values)
     program.wait()
+    program.flush()
+    program.check_touched()
+
+    # Completions held back at the port until the queue behind it is full,
+    # three times, each time from another place in the queue
+    program.label("completions held back")
+    backlog = Descriptor(region + 0x8000, 8, 0, 64, 1, INT64, SUM)
+    program.descriptor(59, backlog)
+    program.checkpoint_at(200, 59, 0)
+    for repeat in range(3):
+        program.timing(cpl_ready=0)
+        for index in range(20):
+            program.packet(59, 200, [generator.getrandbits(64) for _ in range(1 + index % 3)])
+        program.cycles(300)
+        program.timing()
+        program.wait()
     program.flush()
     program.check_touched()
 
@@ -1241,6 +1412,18 @@ def run_flush():
     program.stream(5, 42, 254, 254, 8, FP32, seed=0xF0, exact=True)
     program.measure("rows_int64", 32, 32 + 192, rate=7.92)
     program.stream(6, 43, 250, 250, 4, INT64, seed=0xF1, exact=True)
+    program.wait()
+
+    # Beats of seven floats end on half a word every other beat. The half
+    # waits for its partner, so the lanes still see full words.
+    program.label("partial beats")
+    program.fill(strided + 0x8000, 0x400, FP32, seed=0xF2)
+    program.descriptor(7, contiguous(strided + 0x8000, 1778, FP32, SUM))
+    program.checkpoint_at(44, 7, 0)
+    program.stream(7, 44, 254, 254, 7, FP32, seed=0xF3)
+    program.wait()
+    program.measure("seven_fp32", 32, 32 + 192, rate=7.92)
+    program.stream(7, 44, 254, 254, 7, FP32, seed=0xF4, exact=True)
     program.wait()
     program.flush()
     program.check_touched()

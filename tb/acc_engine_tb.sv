@@ -34,6 +34,7 @@ module acc_engine_tb;
   localparam logic [7:0] OP_STRAY = 8'h17;
   localparam logic [7:0] OP_LABEL = 8'h18;
   localparam logic [7:0] OP_EXPECT = 8'h19;
+  localparam logic [7:0] OP_TRAFFIC = 8'h1A;
   localparam logic [7:0] OP_END = 8'hFF;
   localparam logic [63:0] PROGRAM_MAGIC = 64'hACC0_BE4C_0000_0001;
 
@@ -664,6 +665,38 @@ module acc_engine_tb;
     end while (!in_ready);
   endtask
 
+  // Fills and write-backs over a stretch of the program, against the counts
+  // that the generator derives from the replacement rule
+  int unsigned reads_at_mark = 0;
+  int unsigned writes_at_mark = 0;
+
+  task automatic count_traffic(record_t record);
+    int quiet;
+    int waited;
+    int unsigned reads;
+    int unsigned writes;
+    if (!record.a[0]) begin
+      reads_at_mark = u_memory.reads_accepted;
+      writes_at_mark = u_memory.writes_accepted;
+      return;
+    end
+
+    // A write-back can still be on its way after the last completion
+    quiet = 0;
+    waited = 0;
+    while (quiet < 64) begin
+      @(posedge core_clk);
+      quiet = u_memory.idle ? quiet + 1 : 0;
+      waited++;
+      if (waited > WAIT_LIMIT) fail("host memory never went quiet");
+    end
+    reads = u_memory.reads_accepted - reads_at_mark;
+    writes = u_memory.writes_accepted - writes_at_mark;
+    if (reads != record.b[31:0] || writes != record.b[63:32])
+      fail($sformatf("%s: %0d fills and %0d write-backs, expected %0d and %0d", text_of(record.data), reads, writes,
+                     record.b[31:0], record.b[63:32]));
+  endtask
+
   // Host memory
   int unsigned words_checked = 0;
 
@@ -958,7 +991,7 @@ module acc_engine_tb;
           if (join_lost) $display("register access at %h abandoned by the ring reset", record.a[15:0]);
           check_answer(record, join_code, join_data, join_lost);
         end
-        OP_PASS: u_ring.pass(record.b);
+        OP_PASS: u_ring.pass(record.b, record.a[0]);
         OP_FLUSH: begin
           if (record.a[0]) begin
             ring_busy = 1'b1;
@@ -1022,6 +1055,7 @@ module acc_engine_tb;
         end
         OP_LABEL: $display("step %s at %0t", text_of(record.data), $time);
         OP_EXPECT: u_scoreboard.expect_packet(record.c);
+        OP_TRAFFIC: count_traffic(record);
         OP_END: return;
         default: fail($sformatf("unknown program record %h at %0d", op, pc - 1));
       endcase

@@ -41,6 +41,7 @@ module acc_tb_ring_master (
 
   // Words passing through to other nodes
   logic [63:0] pass_words [$];
+  bit          pass_refused [$];
   expected_t   pass_expected [$];
   expected_t   pass_lost [$];
   int unsigned passes_checked = 0;
@@ -62,8 +63,11 @@ module acc_tb_ring_master (
     return word;
   endfunction
 
-  function automatic void pass(logic [63:0] word);
+  // A refused word is a request for this node that arrives while it serves
+  // another, and comes back at once as an error answer
+  function automatic void pass(logic [63:0] word, bit refused = 1'b0);
     pass_words.push_back(word);
+    pass_refused.push_back(refused);
   endfunction
 
   function automatic bit quiet_now();
@@ -107,7 +111,8 @@ module acc_tb_ring_master (
       word = pass_words.pop_front();
       ring_in_valid <= 1'b1;
       ring_in_data <= word;
-      pass_expected.push_back('{word: passed(word), due: edge_count + 3});
+      if (pass_refused.pop_front()) pass_expected.push_back('{word: {ERROR, word[61:32], 32'd0}, due: edge_count + 3});
+      else pass_expected.push_back('{word: passed(word), due: edge_count + 3});
     end else begin
       ring_in_valid <= 1'b0;
       if (noisy) ring_in_data <= {$urandom, $urandom};
@@ -132,6 +137,7 @@ module acc_tb_ring_master (
         foreach (pass_expected[index]) pass_lost.push_back(pass_expected[index]);
         pass_expected.delete();
         pass_words.delete();
+        pass_refused.delete();
       end
       quiet = 3;
     end else begin
