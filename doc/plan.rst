@@ -200,7 +200,7 @@ Every port has its own flop next to its pin, so those budgets hold a wire and a 
 Floorplan
 ---------
 
-The core outline is fixed at 1.3:1 with a starting utilisation of 52%, counting macros and cells. With 15,600 um2 of macros and about 10,600 um2 of cells that would be 50,400 um2, or about 256 x 197 um. Recomputed from the first synthesis with three lanes, the outline is 287.7 x 222.2 um, a core of 61,795 um2 (runs/004). It is fixed at RTL freeze.
+The core outline is fixed at 1.3:1 with a starting utilisation of 52%, counting macros and cells. With 15,600 um2 of macros and about 10,600 um2 of cells that would be 50,400 um2, or about 256 x 197 um. Recomputed from the first synthesis with three lanes, the outline was 287.7 x 222.2 um, a core of 61,795 um2 (runs/004). The RTL was frozen at commit ``a840bd4``, whose synthesis gives 135,213 cells, and 52% of that netlist with its macros at 1.3:1 fixes the outline: a core of 284.634 x 218.700 um (62,249 um2) inside a die of 288.735 x 223.018 um (64,393 um2) (runs/007). Later RTL changes need a reason from a report, a review or a failing test.
 
 The macros block M1 to M4 and have their pins on one side edge, so over a macro only M5 and M7 run north-south and only M6 runs east-west. We therefore keep east-west buses off the macros. The data banks and the tag RAM form a wall along the north edge, two macros high (84 um). The sixteen banks stand in eight columns of two, paired MY and R0 around four channels of at least 14 um that open south into the logic, so every bank's pins face a channel and the crossbar runs north-south. The tag RAM closes the wall at its west end with its pins facing west, next to the match and lookup logic. The descriptor RAM and the two checkpoint RAMs sit along the south-west edge near the iterator, pins toward the logic. The band under the wall holds the pipeline from west to east: ingress and completion at the west pins, iterator and line table, the lanes under the bank channels, then miss handling and the AXI4 registers at the east pins. The ring node sits at the south-east near its pins. The wall ends about 16 um short of the east edge, so the AXI4 pins reach the logic without crossing a macro.
 
