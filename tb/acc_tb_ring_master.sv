@@ -23,6 +23,8 @@ module acc_tb_ring_master (
   int          quiet = 3;
   int          low_edges = 0;
   int          edges_since_fall = 1000;
+  // Ring words before the first reset has acted come from the power-up state
+  bit          reset_acted = 1'b0;
 
   // The one request of the master
   logic        request_pending = 1'b0;
@@ -125,6 +127,7 @@ module acc_tb_ring_master (
 
     if (!rst_n) begin
       low_edges++;
+      if (low_edges >= 3) reset_acted = 1'b1;
       if (low_edges == 1) begin
         edges_since_fall = 0;
         if (request_outstanding || request_pending) begin
@@ -146,7 +149,7 @@ module acc_tb_ring_master (
     end
     edges_since_fall++;
 
-    if (ring_out_valid) begin
+    if (ring_out_valid && reset_acted) begin
       if (pass_expected.size() != 0 && pass_expected[0].due == edge_count) begin
         if (ring_out_data != pass_expected[0].word)
           fail($sformatf("passing word %h came out as %h", pass_expected[0].word, ring_out_data));
