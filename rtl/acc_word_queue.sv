@@ -428,29 +428,16 @@ module acc_word_queue
   assign count_full = (32'(count_kept) > LANES) ? count_kept - COUNT_BITS'(LANES) : '0;
   assign queue_hold_guess = 32'(count_full) > CARRY;
 
+  // Every arriving word is written into its entry, also a word that goes straight on to
+  // the group. Such a word is counted in and read out in the same cycle, so its entry
+  // falls outside the queue's count at once. The take decision comes too late for the
+  // entries' gates and load enables.
   always_comb begin
     for (int index = 0; index < DEPTH; index++) begin
       entry_write[index] = 1'b0;
       for (int position = 0; position < 4; position++) begin
-        if (wrap(int'(write_base) + position) == POINTER_BITS'(index) && position_valid[position]
-            && !(taken && 32'(count) + position < 32'(group_size))) begin
-          entry_write[index] = 1'b1;
-        end
-      end
-    end
-  end
-
-  // An entry's gate opens for every word that arrives at it, also for a word that goes
-  // straight on to the group. The take decision comes too late for a gate enable, and
-  // an entry past the queue's count holds nothing.
-  logic [DEPTH-1:0] entry_arrive;
-
-  always_comb begin
-    for (int index = 0; index < DEPTH; index++) begin
-      entry_arrive[index] = 1'b0;
-      for (int position = 0; position < 4; position++) begin
         if (wrap(int'(write_base) + position) == POINTER_BITS'(index) && position_valid[position]) begin
-          entry_arrive[index] = 1'b1;
+          entry_write[index] = 1'b1;
         end
       end
     end
@@ -470,7 +457,7 @@ module acc_word_queue
 
     acc_clock_gate entry_gate (
       .clk         (clk),
-      .enable      (entry_arrive[index]),
+      .enable      (entry_write[index]),
       .test_enable (test_enable),
       .gated_clk   (entry_clk[index])
     );
@@ -478,9 +465,7 @@ module acc_word_queue
     acc_word_t stored;
 
     always_ff @(posedge entry_clk[index]) begin
-      if (entry_write[index]) begin
-        stored <= entry_next;
-      end
+      stored <= entry_next;
     end
 
     assign entry[index] = stored;
