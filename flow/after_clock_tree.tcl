@@ -82,10 +82,13 @@ proc driver_pin {iterm} {
 }
 
 # Macro clock taps
-# Each macro is clocked from the deepest ungated tree net that arrives at least
-# 40 ps before the earliest register that launches into it. That pays for the
-# macros' 50 ps input hold out of the setup of those short paths.
+# Each macro is clocked from the deepest ungated tree net whose clock reaches the
+# macro's pin at least 40 ps before the earliest register that launches into it. That
+# pays for the macros' 50 ps input hold out of the setup of those short paths. The
+# lead is read at the macro's pin once the wire is there, because a leaf net far from
+# the macro loses its lead on the wire, so a macro short of it moves one level up.
 set lead 40.0
+set taps {}
 foreach entry $::acc_macro_clocks {
   lassign $entry name pin original
   set inst [$block findInst $name]
@@ -101,17 +104,41 @@ foreach entry $::acc_macro_clocks {
   }
   lassign $earliest register register_arrival
   set tap [[$register findITerm CLK] getNet]
-  set tap_arrival 0.0
   while {[set driver [net_driver $tap]] ne ""} {
-    set tap_arrival [clock_arrival [driver_pin $driver]]
-    if {![is_gated $tap] && $tap_arrival <= $register_arrival - $lead} {
+    if {![is_gated $tap] && [clock_arrival [driver_pin $driver]] <= $register_arrival - $lead} {
       break
     }
     set tap [clock_input_net [$driver getInst]]
   }
   [$inst findITerm $pin] connect $tap
-  utl::info FLW 974 [format "macro %s clocked from %s, %.1f ps ahead of register %s" \
-    $name [$tap getName] [expr {$register_arrival - $tap_arrival}] [$register getName]]
+  dict set taps $name [list $pin $tap $register $register_arrival]
+}
+
+for {set round 0} {$round < 4} {incr round} {
+  estimate_parasitics -placement
+  set short 0
+  dict for {name tap_entry} $taps {
+    lassign $tap_entry pin tap register register_arrival
+    set macro_arrival [clock_arrival [get_pins $name/$pin]]
+    set driver [net_driver $tap]
+    if {$macro_arrival > $register_arrival - $lead && $driver ne ""} {
+      set inst [$block findInst $name]
+      [$inst findITerm $pin] disconnect
+      set tap [clock_input_net [$driver getInst]]
+      [$inst findITerm $pin] connect $tap
+      dict set taps $name [list $pin $tap $register $register_arrival]
+      incr short
+    }
+  }
+  if {!$short} {
+    break
+  }
+}
+
+dict for {name tap_entry} $taps {
+  lassign $tap_entry pin tap register register_arrival
+  utl::info FLW 974 [format "macro %s clocked from %s, %.1f ps ahead of register %s at its pin" \
+    $name [$tap getName] [expr {$register_arrival - [clock_arrival [get_pins $name/$pin]]}] [$register getName]]
 }
 
 # Repair with the tree in place

@@ -81,5 +81,6 @@ export TNS_END_PERCENT = 10
 export GDS_ALLOW_EMPTY = fakeram.*
 
 # Routing
-# Detailed routing runs on twelve threads, when nothing else of the flow runs.
-export DETAILED_ROUTE_THREADS = 12
+# Detailed routing runs on eight threads. On twelve its first iteration passed 37 GB
+# and was stopped by the kernel (run 007).
+export DETAILED_ROUTE_THREADS = 8
