@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row for each run that decided something. Timing is at the slow corner (SS, 0.63 V, 100 C) with ideal clocks before the tree, 35 ps setup uncertainty and 5% derates. "Flow view" is the flow's own report, which leaves ``scan_en`` free; "sign-off view" is ``flow/check_place.tcl`` in mode ``func``, with ``scan_en`` held at 0 as sign-off holds it. Overflow and DRC counts come from global and detailed routing, which no run has reached yet.
+One row for each run that decided something. Timing is at the slow corner (SS, 0.63 V, 100 C) with 35 ps setup uncertainty and 5% derates, with ideal clocks before the tree and propagated clocks after it. Hold is the fast corner's. "Flow view" is the flow's own report, which leaves ``scan_en`` free; "sign-off view" is ``flow/check_place.tcl`` in mode ``func``, with ``scan_en`` held at 0 as sign-off holds it. Overflow is global routing's, and DRC counts come from detailed routing.
 
 .. list-table::
    :header-rows: 1
@@ -61,3 +61,21 @@ One row for each run that decided something. Timing is at the slow corner (SS, 0
      - not routed
      - 
      - 139,414 cells, 33,952 um2 with macros, 55% of 61,760 um2
+   * - 006
+     - clock tree and global routing, trials on the placements of runs 005 and 006
+     - 3
+     - -0.247 (stock tree), -0.137 (sized gates), +0.0006 after repair, -0.009 at global route (flow view)
+     - -45.3, -29.2 (before repair)
+     - 13,767 hold buffers
+     - 0 after 9 extra iterations
+     - 
+     - 146,428 cells after the tree
+   * - 007
+     - global routing; detailed routing stopped at 47 GB in its first iteration (29,438 violations at 70%)
+     - 3
+     - -0.077 after the tree, -0.073 at global route (flow view)
+     - -49.6, -51.4 (flow view, endpoint TNS)
+     - +0.008 at global route after 12,902 hold buffers
+     - 0 after 9 extra iterations
+     - 
+     - 135,213 cells synthesised; 58.2% utilisation after the tree; insertion 473 ps, skew 123 ps at SS
