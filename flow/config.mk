@@ -81,6 +81,6 @@ export TNS_END_PERCENT = 10
 export GDS_ALLOW_EMPTY = fakeram.*
 
 # Routing
-# Detailed routing runs on eight threads. On twelve its first iteration passed 37 GB
-# and was stopped by the kernel (run 007).
+# Detailed routing runs on eight threads. Its memory follows the routed area, not
+# the thread count (run 007).
 export DETAILED_ROUTE_THREADS = 8

@@ -77,7 +77,7 @@ Detailed routing did not finish. On twelve threads the router's first iteration 
         Completing 70% with 29438 violations.
         elapsed time = 00:33:09, memory = 40216.50 (MB).
 
-It was stopped there before the kernel could stop the machine's other work. The grid holds 111,000 via arrays and 37,600 strap and rail segments, and the block 160,871 instances, which by themselves do not explain 47 GB. Whether the growth follows the thread count or the routed area is being measured with four threads; finding the cause and routing within the machine's memory is the first task of the next pass. No GDS, final database or whole sign-off run exists yet.
+It was stopped there before the kernel could stop the machine's other work. The grid holds 111,000 via arrays and 37,600 strap and rail segments, and the block 160,871 instances, which by themselves do not explain 47 GB. A trial on four threads from the same database reached 16.2 GB at 10% of the first iteration, against 16.8 GB at about 10% on eight, so the memory follows the routed area and not the thread count, and fewer threads will not bring the first iteration under 47 GB. Finding what the router keeps for each routed region, and routing within the machine's memory, is the first task of the next pass. No GDS, final database or whole sign-off run exists yet.
 
 The synthesised netlist was lost on the way: committing the word-queue change while this run was at detailed routing made the next ``make final`` start synthesis again, which deleted it before it was stopped. It was made again from a checkout of ``ee85cbe`` in a folder of its own (135,213 cells, as before), and detailed routing was restarted by hand from ``5_1_grt.odb``.
 
@@ -86,4 +86,4 @@ Placement picture after the tree (``runs/007-clock-tree.png``): the placer put o
 Sign-off pieces on this pass
 ----------------------------
 
-With the placed netlist standing in for the final one, ``signoff run --only gatesim,size`` passed (24 of 24 gate-level runs on the synthesised and placed netlists, after the ring monitor fix of ``ee85cbe``; before it every run failed on a ring word from the power-up state). ``--only crossings,structure`` on the run 006 tree database drafted the crossing and port entries now in the configuration. The timing, layout, power, IR, DRC and LVS groups need the routed database and were not run.
+With the placed netlist standing in for the final one, ``signoff run --only gatesim,size`` passed (24 of 24 gate-level runs on the synthesised and placed netlists, after the ring monitor fix of ``ee85cbe``; before it every run failed on a ring word from the power-up state). ``--only crossings,structure`` on the run 006 tree database drafted the crossing and port entries now in the configuration. Our own checks on the database after global routing: ``make scan-shift`` traced and shifted all 17 chains (16 x 1,147 to 1,148 flops, 1 x 224, hold buffers included, ``SCAN PASS`` in 4 minutes), and ``make reset-x-netlist`` found every control output known for 400 cycles after a cold reset. The timing, layout, power, IR, DRC and LVS groups need the routed database and were not run.

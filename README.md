@@ -24,8 +24,8 @@ Flow figures come from run 007 on commit `ee85cbe` (RTL of `a840bd4`); bench, mu
 | SLVT share | 35% at most | 18.0% after the tree | 007 |
 | Flops behind clock gates | 90% at least | 95.1% | 007 |
 | Spares | 2% of cell area, every cell within 20 um | 2.33%, farthest cell 16.1 um | 007 |
-| Scan | sixteen core chains and one ring chain | 16 x 1,147 to 1,148 core flops, 1 x 224 ring flops; shift simulation passes on the run 005 netlist | 007, `make scan-shift` |
-| Reset | no control output unknown after reset | passes on the RTL (Icarus, four-state) | `make reset-x-rtl` |
+| Scan | sixteen core chains and one ring chain | 16 x 1,147 to 1,148 core flops, 1 x 224 ring flops; shift simulation passes on every chain of the globally routed netlist | 007, `make scan-shift` |
+| Reset | no control output unknown after reset | passes on the RTL and on the globally routed netlist (Icarus, four-state) | 007, `make reset-x` |
 | Mutants, coverage | 26 of 30 and 14 of 20; 90% of lines and branches | 27 of 30 and 16 of 20; 99.5% of lines, 98.9% of branches | `make test` |
 | Gate-level runs | every bench run on the synthesised and final netlists | 24 of 24 on the synthesised and placed netlists | 007 |
 | Static IR drop, idle power, DRC, LVS, sign-off timing | see the specification | not measured: no routed database | |
@@ -55,7 +55,7 @@ Open, in order of the next work (`signoff/pending` lists each with its figure):
 | `make signoff` | the block from this checkout to GDS, `signoff run` with every group, then our own checks |
 | `make layout-checks`, `make scan-shift`, `make reset-x`, `make idle-power` | our own checks, each on the final database by default |
 
-The project needs the installed `signoff` command (the block's sign-off), OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7 platform, Yosys with `read_slang`, Verilator 5, Icarus Verilog, KLayout with its Python module in `$PYTHON_EXE`, Python 3 with NumPy, and for `make model` the Debian package `rumur`. Detailed routing of this block needs more than 47 GB of memory on eight threads.
+The project needs the installed `signoff` command (the block's sign-off), OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7 platform, Yosys with `read_slang`, Verilator 5, Icarus Verilog, KLayout with its Python module in `$PYTHON_EXE`, Python 3 with NumPy, and for `make model` the Debian package `rumur`. Detailed routing of this block needed more than 47 GB of memory in run 007, whatever the thread count.
 
 ## Documents
 
