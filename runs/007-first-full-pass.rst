@@ -77,7 +77,7 @@ Detailed routing did not finish. On twelve threads the router's first iteration 
         Completing 70% with 29438 violations.
         elapsed time = 00:33:09, memory = 40216.50 (MB).
 
-It was stopped there before the kernel could stop the machine's other work. The grid holds 111,000 via arrays and 37,600 strap and rail segments, and the block 160,871 instances, which by themselves do not explain 47 GB. A trial on four threads from the same database reached 16.2 GB at 10% of the first iteration, against 16.8 GB at about 10% on eight, so the memory follows the routed area and not the thread count, and fewer threads will not bring the first iteration under 47 GB. Finding what the router keeps for each routed region, and routing within the machine's memory, is the first task of the next pass. No GDS, final database or whole sign-off run exists yet.
+It was stopped there before the kernel could stop the machine's other work. The grid holds 111,000 via arrays and 37,600 strap and rail segments, and the block 160,871 instances, which by themselves do not explain 47 GB. A trial on four threads from the same database reached 16.2 GB at 10% of the first iteration, against 16.8 GB at about 10% on eight, so the memory follows the routed area and not the thread count, and fewer threads will not bring the first iteration under 47 GB. Two allocator trials on eight threads ruled out heap fragmentation: with ``MALLOC_ARENA_MAX=2`` pin access ran three times slower and was stopped before the first iteration, and with jemalloc preloaded the first iteration held 15.9 GB at 10%, as before. The router's region queries hold 4.9 million V1 and 3.1 million M1 shapes, most of them the rail vias of the grid. Finding what the router keeps for each routed region, and routing within the machine's memory, is the first task of the next pass. No GDS, final database or whole sign-off run exists yet.
 
 The synthesised netlist was lost on the way: committing the word-queue change while this run was at detailed routing made the next ``make final`` start synthesis again, which deleted it before it was stopped. It was made again from a checkout of ``ee85cbe`` in a folder of its own (135,213 cells, as before), and detailed routing was restarted by hand from ``5_1_grt.odb``.
 
