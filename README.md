@@ -37,7 +37,7 @@ Closed: the specification (`doc/interface.rst`), the plan with the frozen outlin
 Open, in order of the next work (`signoff/pending` lists each with its figure):
 
 - Detailed routing within the machine's memory (run 007 stopped at 47 GB in the first iteration).
-- Setup at SS: the lookup decision feeds the line table, tag flags and bank inputs in one 1,142 ps cycle with no room for clock skew. Run 007 after the tree shows -73 ps; the word-queue change of `1130f48` removes its worst group of endpoints, and the rest needs RTL work on the lookup stage.
+- Setup at SS: the lookup decision feeds the line table, tag flags and bank inputs in one 1,142 ps cycle with no room for clock skew. Run 007 at global route shows -73 ps. The word-queue change of `1130f48` takes the take decision out of the worst group of endpoints but has not been through the flow yet, and the rest needs RTL work on the lookup stage.
 - Clock tree: insertion and skew over target at every corner. The stock builder balances gated branches coarsely; the plan's own trunk and H-tree is still to be built, and the macro clock taps now judged at the macro's pin (`f4033f1`) are untried on a full run.
 - The whole `signoff` run in both modes, the GDS and the hand-off views, the idle-power ratio, and the scan and reset checks on the final netlist.
 
