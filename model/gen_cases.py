@@ -448,12 +448,14 @@ def run_workload():
     program.stream(1, 1, 256, 256, 8, FP32, seed=0x3002)
     program.wait()
 
-    # Each window skips the first pass, so that the pipeline is full
+    # Each window skips the first pass, so that the pipeline is full. A window
+    # of 2,040 beats is a whole number of cycles at three lanes (three beats in
+    # four cycles) and at four, so the figure carries no rounding.
     program.label("hits")
     program.time_figure("workload_from_ns")
-    program.measure("hit", 256, 256 + 2048, rate=7.92)
+    program.measure("hit", 256, 256 + 2040, rate=7.92)
     program.stream(0, 0, 2560, 256, 4, FP64, seed=0x3003, exact=True)
-    program.measure("fp32_misaligned", 128, 128 + 2048, rate=7.92)
+    program.measure("fp32_misaligned", 128, 128 + 2040, rate=7.92)
     program.stream(1, 1, 2304, 256, 8, FP32, seed=0x3004, exact=True)
     program.wait()
     program.time_figure("workload_to_ns")
