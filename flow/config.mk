@@ -84,15 +84,14 @@ export TNS_END_PERCENT = 10
 # The fakeram macros have no layout, so their cells stay empty in the GDS.
 export GDS_ALLOW_EMPTY = fakeram.*
 
-# Routing
+# Global routing
+export PRE_GLOBAL_ROUTE_TCL = $(ACC_FLOW)/before_global_route.tcl
+
 # Detailed routing runs on eleven threads, beside one four-thread job. Its memory
 # follows the routed area, not the thread count (runs 007 and 008).
 export DETAILED_ROUTE_THREADS = 11
 
-# The first routing pass leaves about 73,000 violations in 51 minutes, and the
-# second runs slower still (run 010). Until global routing keeps M2 clear
-# enough, we stop after the first pass (iteration 0 in the router's count) and
-# skip the antenna loop, which would run the router again. The routed database
-# is then far from clean, and the sign-off run lists what that leaves.
-export DETAILED_ROUTE_END_ITERATION = 0
+# The router runs its stock count of passes. The post-route antenna loop is
+# skipped, because it runs the router again on the whole block, and antennas are
+# repaired after global routing and judged by sign-off.
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1

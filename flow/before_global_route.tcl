@@ -1,0 +1,40 @@
+# Layer adjustments
+# M2 and M3 carry the pin access of every cell. With the platform's 0.25 on all
+# layers, global routing loaded M2 to 47% and M3 to 42% against 5% on M7, and the
+# first detailed routing pass left two thirds of its 73,000 violations on M2 and
+# M3 (run 010). Keeping more of their tracks free moves the long wires up. At
+# 0.55 and 0.4 the bank channels and the mouths of the table RAMs' channels
+# still overflowed after 30 rounds, so we stay a step below.
+set_global_routing_layer_adjustment M2-M7 0.25
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.35
+
+# Clock routing rules
+# The clock tree stage gives the trunk, the H-tree and the balance pads' nets
+# double width and spacing. M2 to M5 take rectangles only, so a double-width wire
+# with its vias breaks Rect Only at every junction (3,560 violations in run 010,
+# all on these nets). The trunk and the H-tree are routed at the default width
+# with double spacing instead. The pad nets join buffers that stand side by side
+# in front of a gate, a few microns apart, and keep the default rule.
+create_ndr -name clock_spacing -spacing {*2}
+
+set block [ord::get_db_block]
+set respaced 0
+set cleared 0
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule eq "NULL"} {
+    continue
+  }
+  if {[string match *clock_pad_net_* [$net getName]]} {
+    $net setNonDefaultRule NULL
+    incr cleared
+  } elseif {[$rule getName] eq "clock_double"} {
+    assign_ndr -ndr clock_spacing -net [$net getName]
+    incr respaced
+  }
+}
+utl::info FLW 980 "clock nets: $respaced with double spacing, $cleared pad nets at the default rule"
+if {$respaced == 0 || $cleared == 0} {
+  utl::error FLW 981 "no clock net carries the clock tree's non-default rules"
+}
