@@ -55,13 +55,16 @@ detailed_placement
 check_placement -verbose
 
 # Nets whose pins moved or changed lose their wires and are routed again
-set touched [dict create]
+set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list [$inst getLocation] [[$inst getMaster] getName]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
-    continue
+  if {![dict exists $before $name] || [dict get $before $name] ne $now} {
+    lappend changed $inst
   }
+}
+set touched [dict create]
+foreach inst $changed {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
@@ -81,6 +84,49 @@ dict for {name names} $nets_before {
     }
   }
 }
+
+# A cell beside a moved or new one can lose the pin access that its wires use
+# (DRT-1231 on untouched scan inputs, run 010), so the nets of every cell that
+# abuts a changed cell in its row are routed again too, clock nets aside.
+set microns [$block getDbUnitsPerMicron]
+set bin_width [expr {2 * $microns}]
+set margin [expr {$microns / 2}]
+set bins [dict create]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  for {set bin [expr {[$box xMin] / $bin_width}]} {$bin <= [$box xMax] / $bin_width} {incr bin} {
+    dict lappend bins "[$box yMin] $bin" $inst
+  }
+}
+set neighbours 0
+foreach inst $changed {
+  set box [$inst getBBox]
+  set left [expr {[$box xMin] - $margin}]
+  set right [expr {[$box xMax] + $margin}]
+  for {set bin [expr {$left / $bin_width}]} {$bin <= $right / $bin_width} {incr bin} {
+    if {![dict exists $bins "[$box yMin] $bin"]} {
+      continue
+    }
+    foreach other [dict get $bins "[$box yMin] $bin"] {
+      set other_box [$other getBBox]
+      if {[$other_box xMax] < $left || [$other_box xMin] > $right} {
+        continue
+      }
+      foreach iterm [$other getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} {
+          continue
+        }
+        if {![dict exists $touched [$net getName]]} {
+          dict set touched [$net getName] $net
+          incr neighbours
+        }
+      }
+    }
+  }
+}
+utl::info FLW 991 "eco: [llength $changed] cells changed, $neighbours nets of their neighbours added"
+
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -93,8 +139,11 @@ global_route -end_incremental
 
 # Detailed routing of the changed nets, with the stage's own arguments
 set_thread_count $::env(NUM_CORES)
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
-  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+set route_args {}
+if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
+  lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+}
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 {*}$route_args
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
 
 extract_routed $spef
