@@ -28,12 +28,85 @@ if {[llength $::acc_macro_clocks] != 20} {
   utl::error FLW 972 "expected 20 macro clock pins, found [llength $::acc_macro_clocks]"
 }
 
+# Clock gate split
+# Two levels of the tree builder's buffers serve up to 86 registers, or 60 when they
+# spread over more than 70 um of half perimeter. In run 009 it built 221 of the 223
+# leaf trees of up to 86 registers in two levels, but 20 of the 25 gated ones of 88
+# to 160 registers and every gated one above in three or four. Split by count alone,
+# nine groups of 62 to 82 registers over 75 to 126 um still took three. A core_clk
+# gate with more registers is split into clones of the same cell, clock, enable and
+# test pin, each taking one group of its registers by location.
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set group_size 86
+set spread_size 60
+set spread_span 70.0
+
+# Sinks are {object x y}. Groups are cut along the longer side, in proportion to
+# the number of groups on each side of the cut.
+proc split_by_location {sinks limit {spread_limit ""} {spread_span ""}} {
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set size [llength $sinks]
+  set spread [expr {$spread_limit ne "" && $size > $spread_limit && $width + $height > $spread_span}]
+  if {$size <= $limit && !$spread} {
+    return [list $sinks]
+  }
+  set count [expr {max(2, ($size + $limit - 1) / $limit)}]
+  set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $sinks]
+  set cut [expr {round(double($size) * ($count / 2) / $count)}]
+  return [concat [split_by_location [lrange $sorted 0 [expr {$cut - 1}]] $limit $spread_limit $spread_span] \
+    [split_by_location [lrange $sorted $cut end] $limit $spread_limit $spread_span]]
+}
+
+set split 0
+set clones 0
+foreach iterm [[[$block findBTerm core_clk] getNet] getITerms] {
+  set gate [$iterm getInst]
+  if {![$iterm isInputSignal] || ![string match ICG* [[$gate getMaster] getName]]} {
+    continue
+  }
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set registers {}
+  foreach sink [$gated_net getITerms] {
+    if {[$sink isInputSignal]} {
+      set box [[$sink getInst] getBBox]
+      lappend registers [list $sink [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    }
+  }
+  set groups [split_by_location $registers $group_size $spread_size $spread_span]
+  set count [llength $groups]
+  if {$count < 2} {
+    continue
+  }
+  for {set index 1} {$index < $count} {incr index} {
+    set clone [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_clone$index"]
+    foreach pin {CLK ENA SE} {
+      [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set net [odb::dbNet_create $block "[$gated_net getName]_clone$index"]
+    $net setSigType CLOCK
+    [$clone findITerm GCLK] connect $net
+    foreach sink [lindex $groups $index] {
+      set register [lindex $sink 0]
+      $register disconnect
+      $register connect $net
+    }
+    set box [$gate getBBox]
+    $clone setLocation [$box xMin] [$box yMin]
+    $clone setPlacementStatus PLACED
+    incr clones
+  }
+  incr split
+}
+utl::info FLW 976 "$split clock gates split into [expr {$split + $clones}]"
+
 # Clock gates
-# The RTL's gates are ICGx1, too weak to drive a branch of a few hundred registers
-# without two or three buffer levels below them. Every level below a gate is paid again
-# on its enable path, which must arrive before the gate's own clock, so each gate is sized
-# by its fanout and taken in SLVT here. The detailed placement after the tree legalises
-# the wider cells.
+# The RTL's gates are ICGx1, too weak to drive even a split group's leaf tree quickly.
+# Every level below a gate is paid again on its enable path, which must arrive before
+# the gate's own clock, so each gate and clone is sized by its fanout and taken in SLVT
+# here. The detailed placement after the tree legalises the wider cells.
 set db [ord::get_db]
 set resized {}
 foreach inst [$block getInsts] {
@@ -56,7 +129,6 @@ utl::info FLW 975 "clock gates sized: $resized"
 # The tree builder moves every gate to the middle of its registers' extent, up to
 # 67 um from where the placer left it. We move the gates there first, so that each
 # one is fed from the H-tree tap that it will end up next to.
-set dbu [expr {double([$block getDbUnitsPerMicron])}]
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} {
     continue
@@ -200,9 +272,10 @@ build_level $root $all_pins [list [expr {[$core xMin] / $dbu}] $bottom [expr {[$
 utl::info FLW 961 "H-tree: [llength $tree_nets] nets, [llength $taps] taps"
 
 # Ungated clusters
-# At each tap the ungated registers get a buffer of their own at their centroid. It
-# stands where a gate stands for gated registers, so both see the same levels above
-# their leaf trees.
+# At each tap the ungated registers get buffers of their own at their centroids,
+# one for each group of them, split by location as the gates are. A buffer stands
+# where a gate stands for gated registers, so both see the same levels above their
+# leaf trees and the same two levels below.
 set ungated {}
 foreach pin $register_pins {
   dict set ungated $pin 1
@@ -213,17 +286,59 @@ foreach tap $taps {
   set registers {}
   foreach pin $pins {
     if {[dict exists $ungated $pin]} {
-      lappend registers $pin
+      lappend registers [concat [list $pin] [pin_location $pin]]
     }
   }
   if {![llength $registers]} {
     continue
   }
-  set xs [lmap pin $registers {lindex [pin_location $pin] 0}]
-  set ys [lmap pin $registers {lindex [pin_location $pin] 1}]
-  set location [free_location [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
-  lappend leaf_nets [buffer_loads $net $registers BUFx6f_ASAP7_75t_SL $location clock_ungated_]
+  foreach group [split_by_location $registers $group_size $spread_size $spread_span] {
+    set xs [lmap register $group {lindex $register 1}]
+    set ys [lmap register $group {lindex $register 2}]
+    set location [free_location [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+    lappend leaf_nets [buffer_loads $net [lmap register $group {lindex $register 0}] BUFx6f_ASAP7_75t_SL $location clock_ungated_]
+  }
 }
+utl::info FLW 977 "[llength $leaf_nets] ungated clusters"
+
+# Crowded taps
+# A tap over the line table and the crossbar stages fed 43 gates and clusters, 90 fF
+# at a 77 ps slew, and its gates came out 25 to 30 ps later than the others. A tap
+# of more than 16 loads gets more buffers beside its own, fed from the same net,
+# each driving one group of its loads by location, so the depth stays the same.
+set tap_size 16
+set tap_clones 0
+foreach tap $taps {
+  set net [$block findNet [lindex $tap 0]]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } else {
+      set box [[$iterm getInst] getBBox]
+      lappend loads [list $iterm [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    }
+  }
+  set groups [split_by_location $loads $tap_size]
+  for {set index 1} {$index < [llength $groups]} {incr index} {
+    set buffer [odb::dbInst_create $block [$driver getMaster] "[$driver getName]_clone$index"]
+    [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+    set clone_net [odb::dbNet_create $block "[$net getName]_clone$index"]
+    $clone_net setSigType CLOCK
+    [$buffer findITerm Y] connect $clone_net
+    foreach load [lindex $groups $index] {
+      set iterm [lindex $load 0]
+      $iterm disconnect
+      $iterm connect $clone_net
+    }
+    set box [$driver getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    lappend tree_nets [$clone_net getName]
+    incr tap_clones
+  }
+}
+utl::info FLW 978 "$tap_clones buffers added beside crowded taps"
 
 # Double width and spacing on the trunk and the H-tree
 create_ndr -name clock_double -width {*2} -spacing {*2}
