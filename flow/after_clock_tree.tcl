@@ -84,11 +84,13 @@ proc driver_pin {iterm} {
 # Leaf tree balance
 # The H-tree brings core_clk to every clock gate and ungated cluster buffer at
 # the same time, but the tree builder balances each leaf tree on its own, and a
-# gate of 9 registers is faster than one of 500. Buffers are put in front of
-# the early leaves' roots until their mean arrival is within half a buffer of
-# the latest leaf's. The first round puts in one buffer each, to measure what
-# a buffer adds. A chain of them adds more per buffer than the first one did, so
-# the next rounds aim short of the target and close in on it.
+# leaf over a crowded tap or a wide group of registers is slower than the rest.
+# Buffers are put in front of the early leaves' roots until their mean arrival
+# is within one buffer below the latest leaf's. Counts are rounded down, since a
+# leaf padded past the latest one raises the insertion delay. The first round
+# puts in one buffer each, to measure what a buffer adds. A chain of them adds
+# more per buffer than the first one did, so the next rounds aim short of the
+# target and close in on it.
 global leaf_roots core_net
 
 proc leaf_registers {inst} {
@@ -122,7 +124,9 @@ proc mean_arrival {root} {
   return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
 }
 
-# Roots: the gates on core_clk, and the tree buffers that drive ungated registers
+# Roots: the gates on core_clk, and the cluster buffers over ungated registers.
+# A cluster's own leaf buffers are balanced by the tree builder, so its pads go in
+# front of the cluster buffer, not in front of each leaf buffer.
 set leaf_roots {}
 set core_net [[$block findBTerm core_clk] getNet]
 proc on_core_clk {inst} {
@@ -132,33 +136,25 @@ proc on_core_clk {inst} {
   }
   return [expr {$net eq $::core_net}]
 }
-set ungated_drivers {}
+set clusters 0
 foreach inst [$block getInsts] {
   if {[is_clock_gate $inst]} {
     if {[on_core_clk $inst]} {
       dict set leaf_roots $inst [leaf_registers $inst]
     }
-    continue
-  }
-  set clock [$inst findITerm CLK]
-  if {$clock eq "NULL" || [[$inst getMaster] isBlock] || [$clock getNet] eq "NULL"} {
-    continue
-  }
-  set driver [net_driver [$clock getNet]]
-  if {$driver ne "" && ![is_gated [$clock getNet]]} {
-    dict lappend ungated_drivers [$driver getInst] $clock
+  } elseif {[string match clock_ungated_* [$inst getName]]} {
+    dict set leaf_roots $inst [leaf_registers $inst]
+    incr clusters
   }
 }
-dict for {driver registers} $ungated_drivers {
-  if {[on_core_clk $driver]} {
-    dict set leaf_roots $driver $registers
-  }
-}
-utl::info FLW 965 "[dict size $leaf_roots] leaf roots, [dict size $ungated_drivers] of them over ungated registers"
+utl::info FLW 965 "[dict size $leaf_roots] leaf roots, $clusters of them over ungated registers"
 
-set pad_cell BUFx4_ASAP7_75t_SL
+# With every leaf two levels deep, the leaves differ by at most about 70 ps. BUFx2
+# pads add about 15 ps each in a chain against 22 ps for BUFx4, so the leaves end
+# closer to the target, and each pad has 70% of the area and less to switch.
+set pad_cell BUFx2_ASAP7_75t_SL
 set dbu [$block getDbUnitsPerMicron]
-set step 10.0
+set step 15.0
 set padded 0
 set target ""
 set previous {}
@@ -184,7 +180,7 @@ for {set round 0} {$round < 5} {incr round} {
   set previous {}
   set inserted 0
   dict for {root mean} $means {
-    set count [expr {int(floor(($target - $mean) / $step * [lindex {1.0 0.5 0.8 1.0 1.0} $round] + 0.5))}]
+    set count [expr {int(floor(($target - $mean) / $step * [lindex {1.0 0.5 0.8 1.0 1.0} $round]))}]
     if {$round == 0} {
       set count [expr {min($count, 1)}]
     }
