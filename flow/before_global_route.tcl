@@ -1,14 +1,3 @@
-# Layer adjustments
-# M2 and M3 carry the pin access of every cell. With the platform's 0.25 on all
-# layers, global routing loaded M2 to 47% and M3 to 42% against 5% on M7, and the
-# first detailed routing pass left two thirds of its 73,000 violations on M2 and
-# M3 (run 010). Keeping more of their tracks free moves the long wires up. At
-# 0.55 and 0.4 the bank channels and the mouths of the table RAMs' channels
-# still overflowed after 30 rounds, so we stay a step below.
-set_global_routing_layer_adjustment M2-M7 0.25
-set_global_routing_layer_adjustment M2 0.5
-set_global_routing_layer_adjustment M3 0.35
-
 # Clock routing rules
 # The clock tree stage gives the trunk, the H-tree and the balance pads' nets
 # double width and spacing. M2 to M5 take rectangles only, so a double-width wire
