@@ -106,3 +106,12 @@ One row for each run that decided something. Timing is at the slow corner (SS, 0
      - 0 (run 009's global route)
      - 72,865 after iteration 0; sign-off: 53,536 router rules, 7,782 shorts, 2,328 DRC in 134 of 667 windows
      - 36,064 um2 of cells, 57.9% utilisation; insertion 458 ps, skew 123 ps at SS on the final layout
+   * - 011
+     - global routing on run 009's tree with raised M2 and M3 adjustments (stage and probes); not routed in detail
+     - 3
+     - -0.197 at 0.5 and 0.35 after the stage's repair (flow view); before repair -0.332 (0.5, 0.35), -0.402 (0.55, 0.4 in the band), -0.195 (0.25)
+     - -2.3 after repair; before repair -27.4, -37.3 and -4.4
+     - 
+     - 0 at 0.5 and 0.35 and in the banded probe, each after GRT-0273; 0.55 and 0.4 everywhere still overflowing after 30 rounds
+     - 
+     - 
