@@ -72,10 +72,14 @@ export MAX_ROUTING_LAYER = M7
 # off the tree for the build and are tapped back once the leaves are balanced.
 # Repair after the tree runs in our own hook, with the port budgets taken from
 # the built tree.
+#
+# The builder uses its root buffer at both levels of a leaf tree. BUFx24 took 24
+# to 30 ps a stage there, at 10 to 30 fF, so the leaves take BUFx12f, which
+# brought the balance target at SS from 344.8 to 333.3 ps.
 export PRE_CTS_TCL = $(ACC_FLOW)/clock_tree.tcl
 export POST_CTS_TCL = $(ACC_FLOW)/after_clock_tree.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
-	-apply_ndr root_only -root_buf BUFx24_ASAP7_75t_SL -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+	-apply_ndr root_only -root_buf BUFx12f_ASAP7_75t_SL -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 10
 export TNS_END_PERCENT = 10
