@@ -1,7 +1,7 @@
 # Before the clock tree: macro clock pins off the tree, trunk and H-tree to the gates
 
 # ORFS sources this inside a procedure, so what our procedures share is global.
-global dbu locations macro_boxes taps tree_buffer tree_nets
+global buffered_levels dbu locations macro_boxes taps tree_buffer tree_nets
 
 # The tree builder would put the twenty macros on a tree of their own, clocked far
 # from the registers around them. We take their clock pins off core_clk for the
@@ -231,13 +231,19 @@ set root [buffer_loads $trunk $all_pins $tree_buffer [free_location $pin_x $cent
 set tree_nets [list $trunk]
 
 # H-tree
-# Five levels halve the core in x and y by turns, down to 32 taps. Each buffer sits
-# at the middle of its half, not at its sinks' centroid, so every tap is the same
-# wire length from the root.
+# Five cuts halve the core in x and y by turns, down to 32 taps. Each buffer sits
+# at the middle of its part, not at its sinks' centroid, so every tap is the same
+# wire length from the root. The fourth cut gets no buffers of its own, and the
+# third level drives the four taps below it directly. At SS that level's buffers
+# took 20 to 22 ps for 3 ps of wire. Without them the balance target fell from
+# 352.4 to 344.8 ps, although the third level's nets grow to about 125 um.
 set taps {}
+set buffered_levels {1 2 3 5}
 proc build_level {net pins box level} {
-  global taps tree_buffer tree_nets
-  lappend tree_nets $net
+  global taps tree_buffer tree_nets buffered_levels
+  if {$net ni $tree_nets} {
+    lappend tree_nets $net
+  }
   if {$level == 5} {
     lappend taps [list $net $pins]
     return
@@ -262,10 +268,13 @@ proc build_level {net pins box level} {
     if {![llength $members]} {
       continue
     }
-    lassign $half hx0 hy0 hx1 hy1
-    set location [free_location [expr {($hx0 + $hx1) / 2.0}] [expr {($hy0 + $hy1) / 2.0}]]
-    set name "clock_htree_[expr {$level + 1}]_"
-    build_level [buffer_loads $net $members $tree_buffer $location $name] $members $half [expr {$level + 1}]
+    set child $net
+    if {$level + 1 in $buffered_levels} {
+      lassign $half hx0 hy0 hx1 hy1
+      set location [free_location [expr {($hx0 + $hx1) / 2.0}] [expr {($hy0 + $hy1) / 2.0}]]
+      set child [buffer_loads $net $members $tree_buffer $location "clock_htree_[expr {$level + 1}]_"]
+    }
+    build_level $child $members $half [expr {$level + 1}]
   }
 }
 build_level $root $all_pins [list [expr {[$core xMin] / $dbu}] $bottom [expr {[$core xMax] / $dbu}] $top] 0
