@@ -225,9 +225,9 @@ Every macro input comes straight from a register at its pins. The macros' clock 
 
 The power grid uses the M1 and M2 rails, M5 and M6 straps over the whole core, and M8 and M9 straps that are the block's supply pins. Signals route on M2 to M7. The core clock enters at the middle of the south edge, runs a trunk to the centre of the band and an H-tree to the clock gates, with a target of 350 ps insertion and 80 ps skew, the root gates included.
 
-``flow/clock_tree.tcl`` builds the trunk and the H-tree itself. One buffer sits at the clock pin and one at the middle of the sinks' extent, and five levels below it halve the core in x and y by turns, down to 32 taps, each buffer at the middle of its half so that every tap is the same wire length from the root. The trunk and H-tree nets are routed at double spacing. Each tap feeds the clock gates in its region and cluster buffers for its ungated registers, so gated and ungated registers see the same number of levels above their branch, and a tap with more than 16 loads gets more buffers beside its own. The tree builder then makes only the branches below the gates and the cluster buffers. Two levels of its buffers serve up to 86 registers, so a gate with more registers (or more than 60 spread over more than 70 um) is split into clones of the same cell, clock, enable and test pin, each taking one group of its registers by location, and the ungated registers are grouped the same way. Every branch is then two levels deep. The gates are the RTL's ICGx1 until the tree is built, and the script sizes each one by its fanout (ICGx2 up to 17 registers, ICGx4 up to 65, ICGx5 above) in SLVT and moves it to the middle of its registers, where the tree builder would otherwise move it after the H-tree was fixed. The tree's buffers are SLVT too. Small branches are still faster than full ones, so ``flow/after_clock_tree.tcl`` puts BUFx2 pad buffers in front of the early branches until their mean arrival is within half a buffer of the latest. The pads sit above the gates and toggle in every cycle, so their count shows in idle power. A gate's clock arrives a gate and its branch ahead of its registers, 100 to 200 ps at SS, so a gate's enable has that much less time than a register's input. No gate enable may therefore depend on the lookup decision. The tag port registers load in every cycle, and the flag-bank, bank-access and word-queue gates open for whatever the lookup words address, with the registers behind them keeping their exact load conditions.
+``flow/clock_tree.tcl`` builds the trunk and the H-tree itself. One buffer sits at the clock pin and one at the middle of the sinks' extent, and five levels below it halve the core in x and y by turns, down to 32 taps, each buffer at the middle of its half so that every tap is the same wire length from the root. The fourth cut has no buffers of its own, so the third level drives four taps. The trunk and H-tree nets are routed at double spacing. Each tap feeds the clock gates in its region and cluster buffers for its ungated registers, so gated and ungated registers see the same number of levels above their branch, and a tap with more than 16 loads gets more buffers beside its own. The tree builder then makes only the branches below the gates and the cluster buffers. Two levels of its buffers serve up to 86 registers, so a gate with more registers (or more than 60 spread over more than 70 um) is split into clones of the same cell, clock, enable and test pin, each taking one group of its registers by location, and the ungated registers are grouped the same way. Every branch is then two levels deep. The gates are the RTL's ICGx1 until the tree is built, and the script sizes each one by its fanout (ICGx2 up to 17 registers, ICGx4 up to 65, ICGx5 above) in SLVT and moves it to the middle of its registers, where the tree builder would otherwise move it after the H-tree was fixed. The tree's buffers are SLVT too. The tree builder's buffers are BUFx12f at both levels. Small branches are still faster than full ones, so ``flow/after_clock_tree.tcl`` puts BUFx2 pad buffers in front of the early branches until their mean arrival is within half a buffer of the latest. The pads sit above the gates and toggle in every cycle, so their count shows in idle power. A gate's clock arrives a gate and its branch ahead of its registers, 100 to 200 ps at SS, so a gate's enable has that much less time than a register's input. No gate enable may therefore depend on the lookup decision. The tag port registers load in every cycle, and the flag-bank, bank-access and word-queue gates open for whatever the lookup words address, with the registers behind them keeping their exact load conditions.
 
-The macros' clock pins are taken off the tree for the build. Once the branches are balanced, each macro gets a buffer of its own, placed beside the deepest ungated tree net that arrives at least 40 ps ahead of the earliest register launching into that macro, and driven from it. The buffer keeps the wire to the macro off the tree net, which matters because the taps sit on upper nets that feed thousands of registers (runs/008). The scan chains visit the registers of one gate's branch together, since neighbours on different branches differ by up to 140 ps in clock arrival and each such step needs hold buffers in shift mode.
+The macros' clock pins are taken off the tree for the build. Once the branches are balanced, each macro gets a buffer of its own, driven from a tap or cluster net that passes within 40 um of its clock pin. Of those nets it takes the latest whose clock still reaches the macro's pin at least 40 ps ahead of the earliest register launching into that macro, and pads in front of the buffer take up any further lead of a pad's delay or more. The buffer stands at the net's pin nearest to the macro and drives the wire to the macro itself, so the balanced leaves on that net see only its input. The scan chains visit the registers of one gate's branch together, since neighbours on different branches differ by up to 140 ps in clock arrival and each such step needs hold buffers in shift mode.
 
 Respin
 ------

@@ -26,47 +26,6 @@ proc clock_input_net {inst} {
   return "NULL"
 }
 
-proc is_gated {net} {
-  while {[set driver [net_driver $net]] ne ""} {
-    set inst [$driver getInst]
-    if {[is_clock_gate $inst]} {
-      return 1
-    }
-    set net [clock_input_net $inst]
-    if {$net eq "NULL"} {
-      return 0
-    }
-  }
-  return 0
-}
-
-# Registers that launch into a macro input, looking back through repair buffers
-proc launching_registers {inst} {
-  set registers {}
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
-      continue
-    }
-    set net [$iterm getNet]
-    for {set step 0} {$step < 4} {incr step} {
-      set driver [net_driver $net]
-      if {$driver eq ""} {
-        break
-      }
-      set source [$driver getInst]
-      if {[$source findITerm CLK] ne "NULL" && ![is_clock_gate $source]} {
-        lappend registers $source
-        break
-      }
-      set net [clock_input_net $source]
-      if {$net eq "NULL"} {
-        break
-      }
-    }
-  }
-  return [lsort -unique $registers]
-}
-
 # Propagated clocks
 # SDC_FILE is unset by now, so the constraints come under our own name.
 set ::clock_tree_built 1
@@ -205,85 +164,242 @@ for {set round 0} {$round < 5} {incr round} {
 utl::info FLW 964 "$padded balance buffers in front of [dict size $leaf_roots] leaf roots"
 
 # Macro clock taps
-# Each macro is clocked from the deepest ungated tree net whose clock reaches the
-# macro's pin at least 40 ps before the earliest register that launches into it. That
-# pays for the macros' 50 ps input hold out of the setup of those short paths. The
-# lead is read at the macro's pin once the wire is there, because a leaf net far from
-# the macro loses its lead on the wire, so a macro short of it moves one level up.
-# Each macro hangs on a buffer of its own beside the tap's driver. Its wire then
-# loads neither the tree net nor the registers behind it, which lost up to 70 ps
-# when the macros hung on the balance buffers' nets directly.
-proc place_beside_driver {buffer net} {
+# Each macro gets a buffer of its own, fed from a tree net at or below the H-tree
+# taps that passes within 40 um of its clock pin. Of those nets it takes the latest
+# whose clock still reaches the macro's pin at least 40 ps before the earliest
+# register that launches into the macro, which pays for the macros' 50 ps input hold
+# out of the setup of those short paths. A buffer beside the driver of a tree net
+# above that register, as in run 009, left the tag RAM 190 um of wire from its tap
+# and 98 ps late.
+#
+# The leaves are balanced by now, so the taps must not slow them. Nets that feed
+# H-tree buffers are left out, and so are the balance pads' nets, since a BUFx2 with
+# three macro branches on it was 10 ps late in trials. The buffer stands at the tap
+# net's pin nearest to the macro and drives the wire to the macro itself, because
+# 25 um of stub on a tap net delayed the leaves behind it by about 4 ps.
+set candidates {}
+set pending [list $core_net]
+while {[llength $pending]} {
+  set pending [lassign $pending net]
+  set upper 0
+  set fans 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[is_clock_gate $inst]} {
+      set fans 1
+      continue
+    }
+    set output [$inst findITerm Y]
+    if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+      set fans 1
+      lappend pending [$output getNet]
+      if {[[$output getNet] getName] in $::tree_nets} {
+        set upper 1
+      }
+    }
+  }
   set driver [net_driver $net]
-  if {$driver ne ""} {
-    set box [[$driver getInst] getBBox]
-    $buffer setLocation [$box xMin] [$box yMin]
+  if {$fans && !$upper && $driver ne "" && ![string match *clock_pad_* [[$driver getInst] getName]]} {
+    dict set candidates $net 1
   }
 }
+
+proc location_of {inst} {
+  set box [$inst getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+# Tree nets within reach of a pin, latest first, as {arrival net distance x y}. The
+# arrival and location are those of the net's pin nearest to the macro.
+proc tap_options {candidates x y reach} {
+  set options {}
+  dict for {net unused} $candidates {
+    set nearest ""
+    foreach iterm [$net getITerms] {
+      lassign [location_of [$iterm getInst]] pin_x pin_y
+      set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+      if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+        set nearest [list $distance $iterm $pin_x $pin_y]
+      }
+    }
+    lassign $nearest distance iterm pin_x pin_y
+    if {$distance <= $reach} {
+      lappend options [list [clock_arrival [driver_pin $iterm]] $net $distance $pin_x $pin_y]
+    }
+  }
+  return [lsort -real -decreasing -index 0 $options]
+}
+
+# The latest option that reaches the pin by the given time, else the earliest
+proc choose_tap {options latest} {
+  for {set index 0} {$index < [llength $options] - 1} {incr index} {
+    if {[lindex $options $index 0] <= $latest} {
+      break
+    }
+  }
+  return $index
+}
+
+proc connect_tap {buffer option} {
+  lassign $option arrival net distance x y
+  set input [$buffer findITerm A]
+  if {[$input getNet] ne "NULL"} {
+    $input disconnect
+  }
+  $input connect $net
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set master [$buffer getMaster]
+  lassign [free_location $x $y] x y
+  $buffer setLocation [expr {round($x * $dbu - [$master getWidth] / 2)}] [expr {round($y * $dbu - [$master getHeight] / 2)}]
+  $buffer setPlacementStatus PLACED
+}
+
 # The buffers are made in the database. insert_buffer stopped here with EST-0104
 # (inconsistent parasitics state) in run 009, where the balance rounds had ended on
 # a parasitics estimate with no change after it.
-set macro_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_SL]
+#
+# A fakeram clock pin is 25 fF. Behind a BUFx8, three macros could not lead by 40 ps
+# from any net within reach. A BUFx12f on the same tap nets arrived 8 to 10 ps
+# earlier in trials.
+set macro_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
 set lead 40.0
+set allowance 25.0
 set taps {}
 foreach entry $::acc_macro_clocks {
   lassign $entry name pin original
   set inst [$block findInst $name]
+  set clock_pin [get_pins $name/$pin]
+  set inputs [get_pins -of_objects [$clock_pin instance] -filter "direction == input"]
   set earliest ""
-  foreach register [launching_registers $inst] {
-    set arrival [clock_arrival [get_pins [$register getName]/CLK]]
+  foreach start [get_fanin -to $inputs -startpoints_only -flat] {
+    set source [[sta::sta_to_db_pin $start] getInst]
+    if {[$source findITerm CLK] eq "NULL" || [is_clock_gate $source]} {
+      continue
+    }
+    set arrival [clock_arrival [get_pins [$source getName]/CLK]]
     if {$earliest eq "" || $arrival < [lindex $earliest 1]} {
-      set earliest [list $register $arrival]
+      set earliest [list $source $arrival]
     }
   }
   if {$earliest eq ""} {
     utl::error FLW 973 "macro $name has no register at its inputs"
   }
   lassign $earliest register register_arrival
-  set tap [[$register findITerm CLK] getNet]
-  while {[set driver [net_driver $tap]] ne ""} {
-    if {![is_gated $tap] && [clock_arrival [driver_pin $driver]] <= $register_arrival - $lead} {
-      break
-    }
-    set tap [clock_input_net [$driver getInst]]
+
+  set box [[$inst findITerm $pin] getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  set reach 40.0
+  while {![llength [set options [tap_options $candidates $pin_x $pin_y $reach]]]} {
+    set reach [expr {2 * $reach}]
   }
+  set choice [choose_tap $options [expr {$register_arrival - $lead - $allowance}]]
+
   set buffer [odb::dbInst_create $block $macro_buffer clock_macro_[dict size $taps]]
   set net [odb::dbNet_create $block clock_macro_net_[dict size $taps]]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect $tap
   [$buffer findITerm Y] connect $net
   [$inst findITerm $pin] connect $net
-  place_beside_driver $buffer $tap
-  $buffer setPlacementStatus PLACED
-  dict set taps $name [list $pin $tap $register $register_arrival $buffer]
+  connect_tap $buffer [lindex $options $choice]
+  dict set taps $name [list $pin $register $register_arrival $buffer $options $choice]
 }
 
-for {set round 0} {$round < 4} {incr round} {
+# The first round replaces the allowance by each buffer's measured delay and may
+# move a tap later. After that a tap only moves earlier, until every macro leads.
+for {set round 0} {$round < 6} {incr round} {
   estimate_parasitics -placement
-  set short 0
+  set moved 0
   dict for {name tap_entry} $taps {
-    lassign $tap_entry pin tap register register_arrival buffer
+    lassign $tap_entry pin register register_arrival buffer options choice
     set macro_arrival [clock_arrival [get_pins $name/$pin]]
-    set driver [net_driver $tap]
-    if {$macro_arrival > $register_arrival - $lead && $driver ne ""} {
-      set input [$buffer findITerm A]
-      $input disconnect
-      set tap [clock_input_net [$driver getInst]]
-      $input connect $tap
-      place_beside_driver $buffer $tap
-      dict set taps $name [list $pin $tap $register $register_arrival $buffer]
-      incr short
+    set target [expr {$register_arrival - $lead}]
+    if {$round == 0} {
+      set delay [expr {$macro_arrival - [lindex $options $choice 0]}]
+      set next [choose_tap $options [expr {$target - $delay}]]
+    } elseif {$macro_arrival > $target && $choice < [llength $options] - 1} {
+      set next [expr {$choice + 1}]
+    } else {
+      continue
     }
+    if {$next == $choice} {
+      continue
+    }
+    connect_tap $buffer [lindex $options $next]
+    dict set taps $name [lreplace $tap_entry end end $next]
+    incr moved
   }
-  if {!$short} {
+  utl::info FLW 980 "macro tap round $round: $moved taps moved"
+  if {!$moved} {
     break
   }
 }
 
+# A tap net is often 20 to 50 ps earlier than its macro needs. The excess is taken
+# up by pads in front of the macro's buffer, rounded down as for the leaves, and a
+# pad comes off again where a chain came out slower than the step.
+set macro_pads {}
+set pad_count 0
+estimate_parasitics -placement
 dict for {name tap_entry} $taps {
-  lassign $tap_entry pin tap register register_arrival buffer
-  utl::info FLW 974 [format "macro %s clocked from %s, %.1f ps ahead of register %s at its pin" \
-    $name [$tap getName] [expr {$register_arrival - [clock_arrival [get_pins $name/$pin]]}] [$register getName]]
+  lassign $tap_entry pin register register_arrival buffer options choice
+  set excess [expr {$register_arrival - [clock_arrival [get_pins $name/$pin]] - $lead}]
+  set count [expr {int(floor($excess / $step))}]
+  set box [$buffer getBBox]
+  dict set macro_pads $name {}
+  for {set index 0} {$index < $count} {incr index} {
+    set pad [odb::dbInst_create $block [[ord::get_db] findMaster $pad_cell] clock_macro_pad_$pad_count]
+    set net [odb::dbNet_create $block clock_macro_pad_net_$pad_count]
+    $net setSigType CLOCK
+    set input [$buffer findITerm A]
+    [$pad findITerm A] connect [$input getNet]
+    $input disconnect
+    $input connect $net
+    [$pad findITerm Y] connect $net
+    $pad setLocation [$box xMin] [$box yMin]
+    $pad setPlacementStatus PLACED
+    dict lappend macro_pads $name $pad
+    incr pad_count
+  }
+}
+
+for {set round 0} {$round < 3} {incr round} {
+  estimate_parasitics -placement
+  set removed 0
+  dict for {name tap_entry} $taps {
+    lassign $tap_entry pin register register_arrival buffer options choice
+    set pads [dict get $macro_pads $name]
+    if {![llength $pads] || [clock_arrival [get_pins $name/$pin]] <= $register_arrival - $lead} {
+      continue
+    }
+    set pad [lindex $pads end]
+    set input [$buffer findITerm A]
+    set net [$input getNet]
+    set feed [[$pad findITerm A] getNet]
+    $input disconnect
+    odb::dbInst_destroy $pad
+    odb::dbNet_destroy $net
+    $input connect $feed
+    dict set macro_pads $name [lrange $pads 0 end-1]
+    incr removed
+    incr pad_count -1
+  }
+  if {!$removed} {
+    break
+  }
+}
+utl::info FLW 979 "$pad_count pads in front of [dict size $taps] macro clock buffers"
+
+estimate_parasitics -placement
+dict for {name tap_entry} $taps {
+  lassign $tap_entry pin register register_arrival buffer options choice
+  lassign [lindex $options $choice] arrival net distance
+  utl::info FLW 974 [format "macro %s clocked from %s at %.0f um with %d pads, %.1f ps ahead of register %s" \
+    $name [$net getName] $distance [llength [dict get $macro_pads $name]] \
+    [expr {$register_arrival - [clock_arrival [get_pins $name/$pin]]}] [$register getName]]
 }
 
 # Repair with the tree in place
