@@ -173,10 +173,10 @@ utl::info FLW 964 "$padded balance buffers in front of [dict size $leaf_roots] l
 # and 98 ps late.
 #
 # The leaves are balanced by now, so the taps must not slow them. Nets that feed
-# H-tree buffers are left out, and so are the balance pads' nets, since a BUFx2 with
-# three macro branches on it was 10 ps late in trials. The buffer stands at the tap
-# net's pin nearest to the macro and drives the wire to the macro itself, because
-# 25 um of stub on a tap net delayed the leaves behind it by about 4 ps.
+# H-tree buffers are left out, and the buffer stands at the tap net's pin nearest to
+# the macro and drives the wire to the macro itself, so that the tap net carries
+# only its input. The balance pads' nets are left out too: in a trial, three macro
+# buffers on one BUFx2 left two of those macros 7 to 9 ps short of their lead.
 set candidates {}
 set pending [list $core_net]
 while {[llength $pending]} {

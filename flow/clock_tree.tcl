@@ -235,8 +235,9 @@ set tree_nets [list $trunk]
 # at the middle of its part, not at its sinks' centroid, so every tap is the same
 # wire length from the root. The fourth cut gets no buffers of its own, and the
 # third level drives the four taps below it directly. At SS that level's buffers
-# took 20 to 22 ps for 3 ps of wire. Without them the balance target fell from
-# 352.4 to 344.8 ps, although the third level's nets grow to about 125 um.
+# took 19 to 23 ps for about 3 ps of wire. Without them the balance target fell from
+# 352.4 to 344.8 ps, although the third level's nets grow to 90 to 134 um of half
+# perimeter.
 set taps {}
 set buffered_levels {1 2 3 5}
 proc build_level {net pins box level} {

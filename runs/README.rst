@@ -115,3 +115,21 @@ One row for each run that decided something. Timing is at the slow corner (SS, 0
      - 0 at 0.5 and 0.35 and in the banded probe, each after GRT-0273; 0.55 and 0.4 everywhere still overflowing after 30 rounds
      - 
      - 
+   * - 012
+     - clock gates split into two-level branches (run 009's placement), global routing, first detailed-routing pass
+     - 3
+     - +0.0015 at global routing (flow view)
+     - 0
+     - +0.0099 at global routing, 773 hold buffers (flow view)
+     - 0 after 9 extra rounds
+     - ROUTE_ITER0
+     - insertion 348 ps, skew 53 ps at SS after the tree (placement parasitics)
+   * - 013
+     - clock tree only, on run 009's placement
+     - 3
+     - +0.0025 after the tree (flow view)
+     - 
+     - +0.0081 after the tree, 4,744 hold buffers (flow view)
+     - 
+     - 
+     - 56.8% utilisation after the tree; insertion 327 ps, skew 47 ps at SS (placement parasitics)
