@@ -65,7 +65,40 @@ Global routing with the platform's adjustments and the clock routing rules of ru
     M7             1184988         44555            3.76%             0 /  0 /  0
     [INFO GRT-0018] Total wirelength: 1569849 um
 
+Detailed routing
+----------------
+
+The route stage ran with the router's stock passes on eleven threads. Its first pass took 38 minutes (run 010: 46) with a peak of 36.0 GB and left 68,837 violations (run 010: 72,865). The Rect Only violations are gone, and the rest are spread over the layers as before, two thirds on M2 and M3:
+
+.. code-block:: text
+
+    [INFO DRT-0199]   Number of violations = 68837.
+    Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0      0    784      0    648      0     55      0     33      0
+    EOL                  0      0   4309      0    880      0    484      0     57      0     10      0      1
+    Metal Spacing      249      0   1778      0   3819      0   1189      0    367      0    116      0     12
+    Recheck             27      0   8817      0   5707      0   1652      0    446      0     99      0     16
+    Short                0      1   6367    237   1665     32   1014    125    394     14    148      7      9
+    eolKeepOut           0      0  21936      0   2903      0   2158      0    228      0     39      0      3
+    Total wire length = 1299843 um.
+
+The second pass took 54 minutes with a peak of 39.3 GB and brought the count to 13,455, which shows the route converging. The run was stopped in the third pass at the end of the working session, so it left no routed database:
+
+.. code-block:: text
+
+    [INFO DRT-0199]   Number of violations = 13455.
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0    243      0    126      0     12      0     15      0
+    EOL                  0   1085      0    221      0    165      0      9      0      0      0      0
+    Metal Spacing      165    336      0   1689      0    259      0     52      0     38      0      3
+    Recheck             17    498      0    370      0     48      0      0      0      0      0      0
+    Short                0    815     22    442      3    252      3     11      0      9      0      1
+    eolKeepOut           0   4917      0    771      0    798      0     57      0      0      0      0
+    [INFO DRT-0267] cpu time = 09:33:49, elapsed time = 00:53:47, memory = 34470.18 (MB), peak = 39317.84 (MB)
+
+A full route therefore needs the route stage to start early in a session, with about 40 minutes for the clock-tree stage and global routing ahead of it.
+
 What was not run
 ----------------
 
-Idle power, equivalence with the cloned gates, the scan shift simulation and sign-off have not run on this tree, because the block has not been routed to the end with it.
+Idle power, equivalence with the cloned gates, the scan shift simulation and sign-off have not run on this tree, because the block has not been routed to the end with it. The tree of run 013 has since replaced it in the flow.

@@ -122,7 +122,7 @@ One row for each run that decided something. Timing is at the slow corner (SS, 0
      - 0
      - +0.0099 at global routing, 773 hold buffers (flow view)
      - 0 after 9 extra rounds
-     - ROUTE_ITER0
+     - 68,837 after the first pass, 13,455 after the second (stopped in the third)
      - insertion 348 ps, skew 53 ps at SS after the tree (placement parasitics)
    * - 013
      - clock tree only, on run 009's placement
