@@ -82,7 +82,7 @@ The route stage ran with the router's stock passes on eleven threads. Its first 
     eolKeepOut           0      0  21936      0   2903      0   2158      0    228      0     39      0      3
     Total wire length = 1299843 um.
 
-The second pass took 54 minutes with a peak of 39.3 GB and brought the count to 13,455, which shows the route converging. The run was stopped in the third pass at the end of the working session, so it left no routed database:
+The second pass took 54 minutes with a peak of 39.3 GB and brought the count to 13,455, which shows the route converging. The run was stopped in the third pass, so it left no routed database:
 
 .. code-block:: text
 

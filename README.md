@@ -2,7 +2,7 @@
 
 `acc_engine` is the typed accumulate-on-unpack engine of a 200 Gb/s NIC port. It takes 256-bit payload beats from the wire, walks a two-level strided descriptor to turn every element into a host address, and applies sum, min, max or replace on FP64, FP32, INT64 and INT32 into a 32 KiB two-way write-back cache, which fills and evicts over a 256-bit AXI4 master. Completions leave on a 64-bit port, and descriptors, checkpoints and status are reached over a register ring on its own 125 MHz clock. The block is implemented flat in ASAP7 at 875 MHz with OpenROAD-flow-scripts: 20 SRAM macros, three lanes (24 bytes per cycle) and 132,896 synthesised cells.
 
-Status: not signed off. The RTL is frozen, and run 010 has taken it to a routed database, a GDS and a whole `signoff` run in both modes at SS, TT and FF, which ends in `SIGNOFF FAIL` (20 checks pass, 8 fail). Detailed routing was stopped after its first pass, so that database still has routing violations and shorts, and the timing ECO has not yet been applied to it. Since then the clock tree has been rebuilt with clock gates split into two-level branches and new macro clock taps (runs 012 and 013). After the tree it gives 327 ps of insertion and 47 ps of skew at SS with placement parasitics, and every macro clock leads its registers. Run 012's tree routed globally without overflow and at +1.5 ps of setup, and its detailed routing went from 68,837 violations after the first pass to 13,455 after the second before the session's end stopped it. The flow now holds run 013's tree, which has not been routed yet.
+Status: not signed off. The RTL is frozen, and run 010 has taken it to a routed database, a GDS and a whole `signoff` run in both modes at SS, TT and FF, which ends in `SIGNOFF FAIL` (20 checks pass, 8 fail). Detailed routing was stopped after its first pass, so that database still has routing violations and shorts, and the timing ECO has not yet been applied to it. Since then the clock tree has been rebuilt with clock gates split into two-level branches and new macro clock taps (runs 012 and 013). After the tree it gives 327 ps of insertion and 47 ps of skew at SS with placement parasitics, and every macro clock leads its registers. Run 012's tree routed globally without overflow and at +1.5 ps of setup, and its detailed routing went from 68,837 violations after the first pass to 13,455 after the second, and the run was stopped in its third pass. The flow now holds run 013's tree, which has not been routed yet.
 
 ![Final database, run 010](runs/010-final.png)
 
