@@ -66,15 +66,15 @@ views: final
 	cp $(FLOW_RESULTS)/6_final.spef $(FLOW_RESULTS)/acc_engine.lef $(VIEWS)/
 	cp $(FLOW_RESULTS)/acc_engine_slow.lib $(FLOW_RESULTS)/acc_engine_fast.lib $(VIEWS)/
 
-# Whole sign-off: the command on the final database, then every check of our own,
-# each run even when another fails
-OWN_CHECKS := layout-checks scan-shift reset-x idle-power
+# Whole sign-off: the command on the final database, which writes its figures to
+# runs/signoff.csv, then every check of our own, each run even when another fails
+OWN_CHECKS := layout-checks scan-shift reset-x idle-power eco-check-test
 
 own-checks:
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS)
 
 signoff: views
 	mkdir -p build/signoff
-	$(SIGNOFF) run $(CONFIG) --out build/signoff/acc_engine -j 8; echo $$? > build/signoff/acc_engine.status
+	$(SIGNOFF) run $(CONFIG) --out build/signoff/acc_engine -j 8 --record; echo $$? > build/signoff/acc_engine.status
 	$(MAKE) --no-print-directory own-checks
 	test "$$(cat build/signoff/acc_engine.status)" = 0

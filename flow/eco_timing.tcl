@@ -1,22 +1,34 @@
-# Timing ECO on the routed database: repair on extracted parasitics, then strip the
-# wires of what moved. The reroute runs in a session of its own (eco_route.tcl),
-# because the router beside the parasitics and timing graph ran out of 47 GB.
+# Timing ECO on the routed database, by threshold-voltage swaps only
+#
+# The kit's R, L and SL flavours of a cell share its outline and its pin shapes,
+# so a swap between them leaves every wire as routed: the ECO needs no router.
+# Setup is repaired by swapping cells on the failing paths to faster flavours
+# where their hold slack allows, hold by swapping cells on the short paths to
+# slower ones where their setup slack allows. Both read the
+# parasitics extracted from the routed wires, in both corners.
+#
+# An ECO that sized cells and added hold buffers needed the nets that it changed
+# routed again, and the detailed router on this block grew by about 17 GB for
+# each tenth of its first pass over the routed database, at 4 and at 11 threads
+# alike, past the machine's 47 GB (run 015). What the swaps leave is reported,
+# and stands as a miss.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_drt.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
-set spef $::env(RESULTS_DIR)/5_4_eco.spef
+set db [ord::get_db]
 
 # Parasitics of the routed wires
 # ASAP7 has one set of extraction rules, so both corners read the same SPEF.
 define_process_corner -ext_model_index 0 X
-proc extract_routed {spef} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
-  read_spef -corner slow $spef
-  read_spef -corner fast $spef
-}
+set spef $::env(RESULTS_DIR)/5_4_eco.spef
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $spef
+read_spef -corner slow $spef
+read_spef -corner fast $spef
+
+source [file join [file dirname [info script]] eco_check.tcl]
 
 proc report_slack {label} {
   puts [format "eco %s: setup %.1f ps, setup TNS %.1f ps, hold %.1f ps" $label \
@@ -24,118 +36,184 @@ proc report_slack {label} {
   report_checks -path_delay max -group_path_count 5 -format end
   report_checks -path_delay min -group_path_count 5 -format end
 }
-
-extract_routed $spef
 report_slack before
 
-# Where every cell stands before repair, and its nets
-set before [dict create]
-set nets_before [dict create]
+# Every cell's master, and every net's routed length, before the swaps
+set masters_before [dict create]
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-  set names {}
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      lappend names [$net getName]
-    }
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+set wires_before [eco_wire_lengths]
+
+# A flavour's name ends in _R, _L or _SL; from slower to faster
+set flavours {R L SL}
+proc flavour_of {name} {
+  if {[regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $name -> stem flavour]} {
+    return [list $stem $flavour]
   }
-  dict set nets_before [$inst getName] $names
+  return {}
 }
 
-set_dont_use $::env(DONT_USE_CELLS)
-
-# Repair
-# Only sizing and swaps for setup, each of which keeps the cell's nets. A move
-# that changes a net builds its tree from the global routes, and the guides
-# saved in the database no longer match the routed nets (RSZ-0074). Hold is
-# repaired after setup, with the flow's margin, in both corners' views.
-global_route -start_incremental
-repair_timing -setup -setup_margin 0 -repair_tns 100 -sequence sizeup,swap,vt_swap -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-detailed_placement
-check_placement -verbose
-
-# Nets whose pins moved or changed lose their wires and are routed again
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [$inst getLocation] [[$inst getMaster] getName]]
-  if {![dict exists $before $name] || [dict get $before $name] ne $now} {
-    lappend changed $inst
+# Setup: on each failing path, the combinational cell with the longest stage
+# delay moves one flavour faster, as long as the hold slack at its output stays
+# above a guard of 15 ps. The resizer's own swaps are not used: it keeps the
+# global router's view of every net that it touches, and the router destroyed
+# the wires of those nets (134 nets in run 015, caught by the check below).
+proc faster_master {inst} {
+  global db flavours
+  set parts [flavour_of [[$inst getMaster] getName]]
+  if {$parts eq ""} {
+    return NULL
   }
-}
-set touched [dict create]
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
+  lassign $parts stem flavour
+  set index [lsearch $flavours $flavour]
+  if {$index < 0 || $index >= [llength $flavours] - 1} {
+    return NULL
   }
-}
-# A removed buffer leaves its surviving net with part of a wire
-dict for {name names} $nets_before {
-  if {[$block findInst $name] ne "NULL"} {
-    continue
-  }
-  foreach net_name $names {
-    set net [$block findNet $net_name]
-    if {$net ne "NULL"} {
-      dict set touched $net_name $net
-    }
-  }
+  return [$db findMaster "$stem[lindex $flavours [expr {$index + 1}]]"]
 }
 
-# A cell beside a moved or new one can lose the pin access that its wires use
-# (DRT-1231 on untouched scan inputs, run 010), so the nets of every cell that
-# abuts a changed cell in its row are routed again too, clock nets aside.
-set microns [$block getDbUnitsPerMicron]
-set bin_width [expr {2 * $microns}]
-set margin [expr {$microns / 2}]
-set bins [dict create]
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  for {set bin [expr {[$box xMin] / $bin_width}]} {$bin <= [$box xMax] / $bin_width} {incr bin} {
-    dict lappend bins "[$box yMin] $bin" $inst
-  }
+proc swappable {inst} {
+  set master [$inst getMaster]
+  return [expr {![$master isSequential] && [$master getType] eq "CORE"}]
 }
-set neighbours 0
-foreach inst $changed {
-  set box [$inst getBBox]
-  set left [expr {[$box xMin] - $margin}]
-  set right [expr {[$box xMax] + $margin}]
-  for {set bin [expr {$left / $bin_width}]} {$bin <= $right / $bin_width} {incr bin} {
-    if {![dict exists $bins "[$box yMin] $bin"]} {
-      continue
+
+proc setup_swaps {guard max_passes} {
+  set swaps 0
+  for {set pass 1} {$pass <= $max_passes} {incr pass} {
+    set ends [find_timing_paths -path_delay max -slack_max 0 \
+      -group_path_count 10000 -endpoint_path_count 1]
+    if {[llength $ends] == 0} {
+      break
     }
-    foreach other [dict get $bins "[$box yMin] $bin"] {
-      set other_box [$other getBBox]
-      if {[$other_box xMax] < $left || [$other_box xMin] > $right} {
-        continue
+    # Each path's output pins with their stage delays, read before any swap
+    set paths {}
+    foreach end $ends {
+      set stages {}
+      set path [$end path]
+      set later ""
+      while {$path ne "NULL"} {
+        set pin [$path pin]
+        set arrival [$path arrival]
+        if {$later ne "" && [lindex $later 2] eq "output"} {
+          set iterm [sta::sta_to_db_pin [lindex $later 0]]
+          if {$iterm ne "NULL"} {
+            lappend stages [lindex $later 0] [$iterm getInst] [expr {[lindex $later 1] - $arrival}]
+          }
+        }
+        set later [list $pin $arrival [get_property $pin direction]]
+        set path [$path start_path]
       }
-      foreach iterm [$other getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} {
+      lappend paths $stages
+    }
+    set done [dict create]
+    set pass_swaps 0
+    foreach stages $paths {
+      set best ""
+      set best_delay 0
+      foreach {pin inst delay} $stages {
+        if {[dict exists $done [$inst getName]] || ![swappable $inst]} {
           continue
         }
-        if {![dict exists $touched [$net getName]]} {
-          dict set touched [$net getName] $net
-          incr neighbours
+        if {[faster_master $inst] eq "NULL" || [get_property $pin slack_min] < $guard} {
+          continue
+        }
+        if {$delay > $best_delay} {
+          set best $inst
+          set best_delay $delay
         }
       }
+      if {$best ne ""} {
+        dict set done [$best getName] 1
+        $best swapMaster [faster_master $best]
+        incr pass_swaps
+      }
+    }
+    incr swaps $pass_swaps
+    if {$pass_swaps == 0} {
+      break
     }
   }
+  return $swaps
 }
-utl::info FLW 991 "eco: [llength $changed] cells changed, $neighbours nets of their neighbours added"
+set setup_swapped [setup_swaps 15 30]
+utl::info FLW 988 "eco: $setup_swapped cells swapped to a faster flavour for setup"
 
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+# Hold: on each short path, the combinational cell with the most setup slack
+# moves one flavour slower, as long as that slack stays above the guard. The
+# flow's hold margin is the target; setup keeps a guard of 20 ps.
+proc slower_master {inst} {
+  global db flavours
+  set parts [flavour_of [[$inst getMaster] getName]]
+  if {$parts eq ""} {
+    return NULL
   }
+  lassign $parts stem flavour
+  set index [lsearch $flavours $flavour]
+  if {$index <= 0} {
+    return NULL
+  }
+  return [$db findMaster "$stem[lindex $flavours [expr {$index - 1}]]"]
 }
-utl::info FLW 990 "eco: [dict size $touched] nets rerouted"
 
-global_route -end_incremental
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco_repaired.odb
+proc hold_swaps {margin guard max_passes} {
+  set swaps 0
+  for {set pass 1} {$pass <= $max_passes} {incr pass} {
+    set ends [find_timing_paths -path_delay min -slack_max $margin \
+      -group_path_count 10000 -endpoint_path_count 1]
+    if {[llength $ends] == 0} {
+      break
+    }
+    # Path ends die with the next timing update, so the paths' output pins
+    # are read off first
+    set paths {}
+    foreach end $ends {
+      set outputs {}
+      foreach pin [[$end path] pins] {
+        if {[get_property $pin direction] eq "output"} {
+          set iterm [sta::sta_to_db_pin $pin]
+          if {$iterm ne "NULL"} {
+            lappend outputs $pin [$iterm getInst]
+          }
+        }
+      }
+      lappend paths $outputs
+    }
+    set done [dict create]
+    set pass_swaps 0
+    foreach outputs $paths {
+      set best ""
+      set best_slack $guard
+      foreach {pin inst} $outputs {
+        if {[dict exists $done [$inst getName]]} {
+          continue
+        }
+        if {![swappable $inst] || [slower_master $inst] eq "NULL"} {
+          continue
+        }
+        set slack [get_property $pin slack_max]
+        if {$slack > $best_slack} {
+          set best $inst
+          set best_slack $slack
+        }
+      }
+      if {$best ne ""} {
+        dict set done [$best getName] 1
+        $best swapMaster [slower_master $best]
+        incr pass_swaps
+      }
+    }
+    incr swaps $pass_swaps
+    if {$pass_swaps == 0} {
+      break
+    }
+  }
+  return $swaps
+}
+set hold_swapped [hold_swaps $::env(HOLD_SLACK_MARGIN) 20 20]
+utl::info FLW 987 "eco: $hold_swapped cells swapped to a slower flavour for hold"
+
+eco_check $masters_before $wires_before
+
+report_slack after
+orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb

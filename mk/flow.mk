@@ -83,8 +83,8 @@ GRT_FILES := flow/layer_rc.tcl flow/before_global_route.tcl
 GRT_SETTINGS := [A-Z_]*GLOBAL_ROUTE[A-Z_]*|SKIP_INCREMENTAL_REPAIR|ROUTING_LAYER_ADJUSTMENT
 ROUTE_FILES := flow/layer_rc.tcl
 ROUTE_SETTINGS := [A-Z_]*DETAIL_ROUTE[A-Z_]*|DETAILED_ROUTE_[A-Z_]*|SKIP_ANTENNA_REPAIR_POST_DRT
-ECO_FILES := flow/eco_timing.tcl flow/eco_route.tcl flow/eco_report.tcl flow/layer_rc.tcl
-ECO_SETTINGS := [A-Z]*_SLACK_MARGIN|FILL_CELLS|DETAILED_ROUTE_THREADS|DETAILED_ROUTE_END_ITERATION
+ECO_FILES := flow/eco_timing.tcl flow/eco_check.tcl flow/layer_rc.tcl
+ECO_SETTINGS := [A-Z]*_SLACK_MARGIN|FILL_CELLS
 FINAL_FILES := flow/layer_rc.tcl
 FINAL_SETTINGS := [A-Z_]*FINAL[A-Z_]*|GDS_[A-Z_]*|USE_FILL|SKIP_REPORT_METRICS
 FINAL_ODB := $(FLOW_RESULTS)/6_final.odb
@@ -106,15 +106,18 @@ route: grt
 	  $(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route && \
 	  mv $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_2_drt.odb)
 
-# Timing ECO on the routed database, then fill
+# Timing ECO on the routed database (flavour swaps, no wire changes), then fill
 eco: route
 	$(call stage_run,eco,$(ECO_FILES),$(ECO_SETTINGS),$(FLOW_STAMPS)/route,\
 	  rm -f $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_4_* $(FLOW_RESULTS)/5_3_* $(FLOW_RESULTS)/5_route.* && \
 	  $(ORFS) run RUN_SCRIPT=flow/eco_timing.tcl RUN_LOG_NAME_STEM=5_4_eco && \
-	  $(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route && \
-	  $(ORFS) run RUN_SCRIPT=flow/eco_report.tcl RUN_LOG_NAME_STEM=5_4_eco_report && \
 	  test -f $(FLOW_RESULTS)/5_2_route.odb && \
 	  $(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc)
+
+# The ECO check refuses a change of drive strength on the routed database
+.PHONY: eco-check-test
+eco-check-test: eco
+	$(ORFS) run RUN_SCRIPT=tests/cases/eco_check_bad.tcl RUN_LOG_NAME_STEM=5_5_eco_check_test
 
 final: eco
 	$(call stage_run,final,$(FINAL_FILES),$(FINAL_SETTINGS),$(FLOW_STAMPS)/eco,\
