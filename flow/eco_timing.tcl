@@ -73,6 +73,15 @@ proc faster_master {inst} {
   return [$db findMaster "$stem[lindex $flavours [expr {$index + 1}]]"]
 }
 
+# Resident memory of this session, for the log
+proc memory_gb {} {
+  set file [open /proc/self/status]
+  set text [read $file]
+  close $file
+  regexp {VmRSS:\s+(\d+)} $text -> kb
+  return [format %.1f [expr {$kb / 1e6}]]
+}
+
 proc swappable {inst} {
   set master [$inst getMaster]
   return [expr {![$master isSequential] && [$master getType] eq "CORE"}]
@@ -106,6 +115,7 @@ proc setup_swaps {guard max_passes} {
       }
       lappend paths $stages
     }
+    puts "eco setup pass $pass: [llength $paths] paths read, [memory_gb] GB"
     set done [dict create]
     set pass_swaps 0
     foreach stages $paths {
@@ -130,6 +140,8 @@ proc setup_swaps {guard max_passes} {
       }
     }
     incr swaps $pass_swaps
+    puts [format "eco setup pass %d: %d failing endpoints, %d swaps, setup %.1f ps, %s GB" \
+      $pass [llength $ends] $pass_swaps [sta::worst_slack -max] [memory_gb]]
     if {$pass_swaps == 0} {
       break
     }
@@ -204,6 +216,8 @@ proc hold_swaps {margin guard max_passes} {
       }
     }
     incr swaps $pass_swaps
+    puts [format "eco hold pass %d: %d endpoints under the margin, %d swaps, hold %.1f ps, %s GB" \
+      $pass [llength $ends] $pass_swaps [sta::worst_slack -min] [memory_gb]]
     if {$pass_swaps == 0} {
       break
     }
