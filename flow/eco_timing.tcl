@@ -54,11 +54,13 @@ proc flavour_of {name} {
   return {}
 }
 
-# Setup: on each failing path, the combinational cell with the longest stage
-# delay moves one flavour faster, as long as the hold slack at its output stays
-# above a guard of 15 ps. The resizer's own swaps are not used: it keeps the
-# global router's view of every net that it touches, and the router destroyed
-# the wires of those nets (134 nets in run 015, caught by the check below).
+# Setup: every combinational cell on each failing path moves one flavour
+# faster, as long as the hold slack at its output is at least 15 ps; then the
+# paths are timed again, up to ten passes. The resizer's own swaps are not used:
+# it keeps the global router's view of every net that it touches, and the
+# router destroyed the wires of those nets (134 nets in run 015, caught by the
+# check below). The path walk reads the data path's pins only (Path pins): its
+# start_path does not end at the launch register (run 016).
 proc faster_master {inst} {
   global db flavours
   set parts [flavour_of [[$inst getMaster] getName]]
@@ -95,47 +97,34 @@ proc setup_swaps {guard max_passes} {
     if {[llength $ends] == 0} {
       break
     }
-    # Each path's output pins with their stage delays, read before any swap
+    # Each path's output pins, read before any swap: path ends die with the
+    # next timing update
     set paths {}
     foreach end $ends {
-      set stages {}
-      set path [$end path]
-      set later ""
-      while {$path ne "NULL"} {
-        set pin [$path pin]
-        set arrival [$path arrival]
-        if {$later ne "" && [lindex $later 2] eq "output"} {
-          set iterm [sta::sta_to_db_pin [lindex $later 0]]
+      set outputs {}
+      foreach pin [[$end path] pins] {
+        if {[get_property $pin direction] eq "output"} {
+          set iterm [sta::sta_to_db_pin $pin]
           if {$iterm ne "NULL"} {
-            lappend stages [lindex $later 0] [$iterm getInst] [expr {[lindex $later 1] - $arrival}]
+            lappend outputs $pin [$iterm getInst]
           }
         }
-        set later [list $pin $arrival [get_property $pin direction]]
-        set path [$path start_path]
       }
-      lappend paths $stages
+      lappend paths $outputs
     }
     puts "eco setup pass $pass: [llength $paths] paths read, [memory_gb] GB"
     set done [dict create]
     set pass_swaps 0
-    foreach stages $paths {
-      set best ""
-      set best_delay 0
-      foreach {pin inst delay} $stages {
+    foreach outputs $paths {
+      foreach {pin inst} $outputs {
         if {[dict exists $done [$inst getName]] || ![swappable $inst]} {
           continue
         }
         if {[faster_master $inst] eq "NULL" || [get_property $pin slack_min] < $guard} {
           continue
         }
-        if {$delay > $best_delay} {
-          set best $inst
-          set best_delay $delay
-        }
-      }
-      if {$best ne ""} {
-        dict set done [$best getName] 1
-        $best swapMaster [faster_master $best]
+        dict set done [$inst getName] 1
+        $inst swapMaster [faster_master $inst]
         incr pass_swaps
       }
     }
@@ -148,7 +137,7 @@ proc setup_swaps {guard max_passes} {
   }
   return $swaps
 }
-set setup_swapped [setup_swaps 15 30]
+set setup_swapped [setup_swaps 15 10]
 utl::info FLW 988 "eco: $setup_swapped cells swapped to a faster flavour for setup"
 
 # Hold: on each short path, the combinational cell with the most setup slack
