@@ -84,9 +84,21 @@ proc memory_gb {} {
   return [format %.1f [expr {$kb / 1e6}]]
 }
 
+# A path's pins include its clock network, whose buffers are left alone: a swap
+# there moves the clock of every register below it (setup fell to -505 ps and
+# hold to -12.7 ps in run 016 before they were left out).
 proc swappable {inst} {
   set master [$inst getMaster]
-  return [expr {![$master isSequential] && [$master getType] eq "CORE"}]
+  if {[$master isSequential] || [$master getType] ne "CORE"} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return 0
+    }
+  }
+  return 1
 }
 
 proc setup_swaps {guard max_passes} {
@@ -103,11 +115,18 @@ proc setup_swaps {guard max_passes} {
     foreach end $ends {
       set outputs {}
       foreach pin [[$end path] pins] {
-        if {[get_property $pin direction] eq "output"} {
-          set iterm [sta::sta_to_db_pin $pin]
-          if {$iterm ne "NULL"} {
-            lappend outputs $pin [$iterm getInst]
-          }
+        if {[get_property $pin direction] ne "output"} {
+          continue
+        }
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL"} {
+          continue
+        }
+        if {[[[$iterm getInst] getMaster] isSequential]} {
+          # The launch register: what came before it is the clock network
+          set outputs {}
+        } else {
+          lappend outputs $pin [$iterm getInst]
         }
       }
       lappend paths $outputs
@@ -171,11 +190,18 @@ proc hold_swaps {margin guard max_passes} {
     foreach end $ends {
       set outputs {}
       foreach pin [[$end path] pins] {
-        if {[get_property $pin direction] eq "output"} {
-          set iterm [sta::sta_to_db_pin $pin]
-          if {$iterm ne "NULL"} {
-            lappend outputs $pin [$iterm getInst]
-          }
+        if {[get_property $pin direction] ne "output"} {
+          continue
+        }
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL"} {
+          continue
+        }
+        if {[[[$iterm getInst] getMaster] isSequential]} {
+          # The launch register: what came before it is the clock network
+          set outputs {}
+        } else {
+          lappend outputs $pin [$iterm getInst]
         }
       }
       lappend paths $outputs
