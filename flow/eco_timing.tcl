@@ -30,9 +30,14 @@ read_spef -corner fast $spef
 
 source [file join [file dirname [info script]] eco_check.tcl]
 
+# sta::worst_slack read -886.6 ps after three swaps in run 016, where the paths
+# and the final report read -44.9 ps, so the slack is reported by the report
+# commands.
 proc report_slack {label} {
-  puts [format "eco %s: setup %.1f ps, setup TNS %.1f ps, hold %.1f ps" $label \
-    [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
+  puts "eco $label:"
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
   report_checks -path_delay max -group_path_count 5 -format end
   report_checks -path_delay min -group_path_count 5 -format end
 }
@@ -148,8 +153,8 @@ proc setup_swaps {guard max_passes} {
       }
     }
     incr swaps $pass_swaps
-    puts [format "eco setup pass %d: %d failing endpoints, %d swaps, setup %.1f ps, %s GB" \
-      $pass [llength $ends] $pass_swaps [sta::worst_slack -max] [memory_gb]]
+    puts [format "eco setup pass %d: %d failing endpoints, %d swaps, %s GB" \
+      $pass [llength $ends] $pass_swaps [memory_gb]]
     if {$pass_swaps == 0} {
       break
     }
@@ -231,8 +236,8 @@ proc hold_swaps {margin guard max_passes} {
       }
     }
     incr swaps $pass_swaps
-    puts [format "eco hold pass %d: %d endpoints under the margin, %d swaps, hold %.1f ps, %s GB" \
-      $pass [llength $ends] $pass_swaps [sta::worst_slack -min] [memory_gb]]
+    puts [format "eco hold pass %d: %d endpoints under the margin, %d swaps, %s GB" \
+      $pass [llength $ends] $pass_swaps [memory_gb]]
     if {$pass_swaps == 0} {
       break
     }

@@ -1,0 +1,49 @@
+Run 016: the whole flow with every stack of the grid, scan port buffers and the swap ECO
+=====================================================================================
+
+This run takes the frozen RTL from synthesis to sign-off with the flow of ``07aeac9`` up to detailed routing: the power grid whose M6 runs at a quarter of the M8 pitch so that pdngen builds every M5-to-M8 stack, M8 straps 0.576 um wide, and buffers on the scan ports at placement. The timing ECO, final database, views, sign-off and our own checks are ``make signoff`` at the commit that the sign-off section names. Eight threads up to global routing, eleven in detailed routing.
+
+Floorplan to global routing
+---------------------------
+
+- The floorplan stage's grid check passed: every via built (FLW-0956).
+- Placement added 34 scan port buffers (FLW-0954) and 124 spare groups (464.6 um2, 2.62% of cell area).
+- The clock tree: 355 clock gates and 904 ungated registers under the trunk and H-tree (48 nets, 32 taps), 391 leaf roots, 614 balance buffers at a target of 337.4 ps. Its timing repair left setup at -0.2 ps and inserted 4,142 hold buffers (run 014: +2.5 ps, 4,744). 12.3 minutes.
+- Global routing ended without overflow (M2 46.5%, M3 42.1%, 1,553,276 um). Its repair fixed 74 slew violations with 130 buffers, added 20 buffers and resized 99 cells for setup and inserted 807 hold buffers (run 014: 1,453), and ended at +0.13 ps of setup, TNS 0 (run 014: -17.5 ps). 22.9 minutes.
+
+Detailed routing
+----------------
+
+The first attempt was killed after 28 minutes, together with run 015's ECO session, whose path walk had grown without bound (see run 015). The second converged in eight passes, 2 hours 49 minutes of routing on eleven threads, with a peak of 39.1 GB:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Violations after it
+   * - 0
+     - 68,004 (38.5 minutes)
+   * - 1
+     - 12,837 (53.0 minutes)
+   * - 2
+     - 10,899 (40.6 minutes)
+   * - 3
+     - 497 (23.5 minutes)
+   * - 4
+     - 47
+   * - 5
+     - 8
+   * - 6
+     - 8
+   * - 7
+     - 0
+
+It left 1,287,205 um of wire and 1,739,325 vias, with no antenna violations.
+
+Timing ECO
+----------
+
+The routed database read setup -44.9 ps at SS (22 endpoints, TNS -299.7 ps, all in lane 1's adders' first stage) and hold +4.9 ps at FF in the flow's view, against run 014's -49.4 and -7.5 ps.
+
+- The first swap ECO (``6443b78``) swapped every non-SL cell on the failing paths, and a path's pins include its launch clock network: 155 swaps in its first pass, most of them clock buffers, and hold passes that found more endpoints under the margin each time (125, 58, 75, 143, 171, 152). It was stopped. The slack that it logged after each pass came from ``sta::worst_slack``, which later read -886.6 ps where the final report read -44.9 ps, so those logged figures are not used.
+- The ECO of ``ca61b5a`` leaves the clock network alone. It found no cell to swap for setup: every combinational cell on the 22 failing paths is already SL, the fastest flavour. For hold it swapped 3 cells to a slower flavour; the other endpoints under the 10 ps margin have no combinational cell with 20 ps of setup slack on their path (scan paths from one register's output straight to the next one's scan input among them). The check passed (FLW-0985, 3 cells swapped). Setup therefore stays at -44.9 ps; only sizing on those paths, which needs the changed nets routed again, could take it further.
