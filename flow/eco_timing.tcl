@@ -6,6 +6,7 @@
 # where their hold slack allows, hold by swapping cells on the short paths to
 # slower ones where their setup slack allows. Both read the
 # parasitics extracted from the routed wires, in both corners.
+
 #
 # An ECO that sized cells and added hold buffers needed the nets that it changed
 # routed again, and the detailed router on this block grew by about 17 GB for
@@ -19,16 +20,17 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# Parasitics of the routed wires
+source [file join [file dirname [info script]] eco_check.tcl]
+
+# Every net's routed wire as read, before anything can touch it
+set wires_before [eco_wire_lengths]
+
+# Parasitics of the routed wires, extracted by flow/eco_extract.tcl in a session
+# of its own, because extraction rewrites the wires of the database it runs on.
 # ASAP7 has one set of extraction rules, so both corners read the same SPEF.
-define_process_corner -ext_model_index 0 X
 set spef $::env(RESULTS_DIR)/5_4_eco.spef
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $spef
 read_spef -corner slow $spef
 read_spef -corner fast $spef
-
-source [file join [file dirname [info script]] eco_check.tcl]
 
 # sta::worst_slack read -886.6 ps after three swaps in run 016, where the paths
 # and the final report read -44.9 ps, so the slack is reported by the report
@@ -43,12 +45,11 @@ proc report_slack {label} {
 }
 report_slack before
 
-# Every cell's master, and every net's routed length, before the swaps
+# Every cell's master before the swaps
 set masters_before [dict create]
 foreach inst [$block getInsts] {
   dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
-set wires_before [eco_wire_lengths]
 
 # A flavour's name ends in _R, _L or _SL; from slower to faster
 set flavours {R L SL}

@@ -83,7 +83,7 @@ GRT_FILES := flow/layer_rc.tcl flow/before_global_route.tcl
 GRT_SETTINGS := [A-Z_]*GLOBAL_ROUTE[A-Z_]*|SKIP_INCREMENTAL_REPAIR|ROUTING_LAYER_ADJUSTMENT
 ROUTE_FILES := flow/layer_rc.tcl
 ROUTE_SETTINGS := [A-Z_]*DETAIL_ROUTE[A-Z_]*|DETAILED_ROUTE_[A-Z_]*|SKIP_ANTENNA_REPAIR_POST_DRT
-ECO_FILES := flow/eco_timing.tcl flow/eco_check.tcl flow/layer_rc.tcl
+ECO_FILES := flow/eco_extract.tcl flow/eco_timing.tcl flow/eco_check.tcl flow/layer_rc.tcl
 ECO_SETTINGS := [A-Z]*_SLACK_MARGIN|FILL_CELLS
 FINAL_FILES := flow/layer_rc.tcl
 FINAL_SETTINGS := [A-Z_]*FINAL[A-Z_]*|GDS_[A-Z_]*|USE_FILL|SKIP_REPORT_METRICS
@@ -110,6 +110,7 @@ route: grt
 eco: route
 	$(call stage_run,eco,$(ECO_FILES),$(ECO_SETTINGS),$(FLOW_STAMPS)/route,\
 	  rm -f $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_4_* $(FLOW_RESULTS)/5_3_* $(FLOW_RESULTS)/5_route.* && \
+	  $(ORFS) run RUN_SCRIPT=flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract && \
 	  $(ORFS) run RUN_SCRIPT=flow/eco_timing.tcl RUN_LOG_NAME_STEM=5_4_eco && \
 	  test -f $(FLOW_RESULTS)/5_2_route.odb && \
 	  $(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc)

@@ -47,3 +47,19 @@ The routed database read setup -44.9 ps at SS (22 endpoints, TNS -299.7 ps, all 
 
 - The first swap ECO (``6443b78``) swapped every non-SL cell on the failing paths, and a path's pins include its launch clock network: 155 swaps in its first pass, most of them clock buffers, and hold passes that found more endpoints under the margin each time (125, 58, 75, 143, 171, 152). It was stopped. The slack that it logged after each pass came from ``sta::worst_slack``, which later read -886.6 ps where the final report read -44.9 ps, so those logged figures are not used.
 - The ECO of ``ca61b5a`` leaves the clock network alone. It found no cell to swap for setup: every combinational cell on the 22 failing paths is already SL, the fastest flavour. For hold it swapped 3 cells to a slower flavour; the other endpoints under the 10 ps margin have no combinational cell with 20 ps of setup slack on their path (scan paths from one register's output straight to the next one's scan input among them). The check passed (FLW-0985, 3 cells swapped). Setup therefore stays at -44.9 ps; only sizing on those paths, which needs the changed nets routed again, could take it further.
+
+Final database and sign-off
+---------------------------
+
+``make signoff`` at ``ca61b5a`` ran the ECO, the fill, final and GDS steps, the views, and ``signoff run signoff/acc_engine.toml --record`` (both modes at SS, TT and FF, 36 minutes on -j 8). The verdict was ``SIGNOFF FAIL``, 21 checks passing:
+
+.. code-block:: text
+
+    SIGNOFF FAIL acc_engine (not signed off): 21 passed; failed: routing, ir, lvs, record; open: drc, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+
+- Passing now: static IR drop, 2.02% (14.1 mV) against 3% (run 014: VSS 4.35%); ``ir`` and ``record`` fail only on their stale pending rows, which are removed. The record is runs/signoff.csv, rewritten by this run (power 165.2 mW, 19,571 um2 of cells, 56.9% utilisation).
+- The scan ports pass (all buffered), and the M6.W.2 and V7.M7.EN.1 markers are gone.
+- Setup -44.9 ps at SS (22 endpoints, TNS -0.300 ns) and hold -4.1 ps at FF (19 endpoints, scan-in port paths through the port buffers; -0.027 ps at TT on one).
+- Clock slew at TT up to 128.9 ps against 60 on 20 pins; data slew over 320 ps on 257 pins at SS (worst 429 ps), 77 at TT, 122 at FF.
+- Routing, DRC and LVS fail on the wires, and the cause is ours: the ECO session extracted parasitics and then wrote the database, and extraction re-encodes every wire. The routed database had no stacked vias written without a point between them; the ECO's output had 45,293. On it the routing check counted corner-spacing violations on M2 to M5 (2,387, 14,048, 3,894 and 394) and more, the deck 34,582 V1.M2.EN.2, 4,451 M3.S.6, 895 M2.S.6, 22 V1.S.3, 6 M4.S.2 and 2 M2.S.2 markers in 134 of 667 windows, and the GDS lacked 18 short M2 stubs that the database holds (LVS's ``gds/wires``). The ECO's wire check compared the wires after extraction, so it did not see this.
+- The ECO now extracts in a session of its own (``flow/eco_extract.tcl``) and reads the SPEF into the database as routed, and its wire check records the wires before anything else. Rerun on run 014's detailed-route database, it wrote a database of the same size to the byte as the router's, with no stacked via chain in its DEF (0 against 45,293) and the same 65,457 zero-extension segments as run 014's final DEF. Run 016 has not been signed off with it.

@@ -142,3 +142,21 @@ One row for each run that decided something. Timing is at the slow corner (SS, 0
      - 0
      - 66,452 after the first pass, 0 after the ninth; sign-off: 0 router violations, 0 shorts, 172 DRC markers at grid via stacks in 134 of 667 windows
      - 19,647 um2 of cells, 57.0% utilisation; insertion 401 ps, skew 143 ps at SS on the final layout
+   * - 015
+     - timing ECO tried on run 014's detailed-route database: reroute of stripped nets (stopped at 39 GB), then flavour swaps only
+     - 3
+     - +0.0000 by the resizer's swaps (flow view), whose global-router update destroyed the wires of 134 nets; no database kept
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - 016
+     - whole flow with the grid that builds every stack, 0.576 um M8 and scan port buffers; detailed routing to 0 violations (eight passes, 2 h 49 min), swap ECO, final, views, whole sign-off run with its record
+     - 3
+     - -0.0449 at SS, extracted (sign-off, both modes); +0.0001 at global routing (flow view)
+     - -0.300; 0 at global routing
+     - -0.0041 at FF (sign-off; scan-in port paths)
+     - 0
+     - 68,004 after the first pass, 0 after the eighth; sign-off: routing and DRC fail on wires that the ECO's extraction re-encoded (fixed after the run)
+     - 19,571 um2 of cells, 56.9% utilisation; static IR drop 2.02%

@@ -2,10 +2,10 @@ name,figure,value
 acc_engine,bench_cold_bytes,1536
 acc_engine,bench_cold_cycles,1792
 acc_engine,bench_cold_read_delay_cycles,60
-acc_engine,bench_fp32_misaligned_bytes,65536
-acc_engine,bench_fp32_misaligned_cycles,2736
-acc_engine,bench_hit_bytes,65536
-acc_engine,bench_hit_cycles,2731
+acc_engine,bench_fp32_misaligned_bytes,65280
+acc_engine,bench_fp32_misaligned_cycles,2725
+acc_engine,bench_hit_bytes,65280
+acc_engine,bench_hit_cycles,2720
 acc_engine,bench_idle_from_ns,1239
 acc_engine,bench_idle_to_ns,6948
 acc_engine,bench_lanes,3
@@ -25,17 +25,17 @@ acc_engine,bench_strided_fp64_bytes,4096
 acc_engine,bench_strided_fp64_cycles,256
 acc_engine,bench_workload_from_ns,15567
 acc_engine,bench_workload_to_ns,22999
-acc_engine,cell_area_um2,20225.2
+acc_engine,cell_area_um2,19570.7
 acc_engine,core_area_um2,62249.5
 acc_engine,die_area_um2,64393.1
 acc_engine,excepted_endpoints,352
 acc_engine,exceptions,8
-acc_engine,hit_bytes_per_lane_cycle,7.99902
-acc_engine,hold_slack_ns,-0.008924
+acc_engine,hit_bytes_per_lane_cycle,8
+acc_engine,hold_slack_ns,-0.004107
 acc_engine,max_delays_ns,1.142
 acc_engine,period_ns,1.142
-acc_engine,power_mw,173.841
-acc_engine,setup_slack_ns,-0.06653
+acc_engine,power_mw,165.222
+acc_engine,setup_slack_ns,-0.044856
 acc_engine,synth_cells,132876
-acc_engine,timed_endpoints,79178
-acc_engine,wire_length_um,1.29892e+06
+acc_engine,timed_endpoints,79428
+acc_engine,wire_length_um,1.28721e+06
