@@ -63,3 +63,28 @@ Final database and sign-off
 - Clock slew at TT up to 128.9 ps against 60 on 20 pins; data slew over 320 ps on 257 pins at SS (worst 429 ps), 77 at TT, 122 at FF.
 - Routing, DRC and LVS fail on the wires, and the cause is ours: the ECO session extracted parasitics and then wrote the database, and extraction re-encodes every wire. The routed database had no stacked vias written without a point between them; the ECO's output had 45,293. On it the routing check counted corner-spacing violations on M2 to M5 (2,387, 14,048, 3,894 and 394) and more, the deck 34,582 V1.M2.EN.2, 4,451 M3.S.6, 895 M2.S.6, 22 V1.S.3, 6 M4.S.2 and 2 M2.S.2 markers in 134 of 667 windows, and the GDS lacked 18 short M2 stubs that the database holds (LVS's ``gds/wires``). The ECO's wire check compared the wires after extraction, so it did not see this.
 - The ECO now extracts in a session of its own (``flow/eco_extract.tcl``) and reads the SPEF into the database as routed, and its wire check records the wires before anything else. Rerun on run 014's detailed-route database, it wrote a database of the same size to the byte as the router's, with no stacked via chain in its DEF (0 against 45,293) and the same 65,457 zero-extension segments as run 014's final DEF. Run 016 has not been signed off with it.
+
+Our own checks
+--------------
+
+``make layout-checks`` on the final database (inside ``make signoff``) failed on four items, clock insertion at SS and skew at every corner:
+
+.. code-block:: text
+
+    SLVT share of cells (%)                  18.717 <= 35                        PASS
+    flops behind clock gates (%)             95.117 >= 90                        PASS
+    spare area (% of other cells)             2.432 >= 2                         PASS
+    farthest cell from a spare (um)          16.122 <= 20                        PASS
+    core_clk insertion SS (ps)              361.112 <= 350                       FAIL
+    core_clk skew SS (ps)                    96.350 <= 80                        FAIL
+    core_clk insertion TT (ps)              299.234 <= 350                       PASS
+    core_clk skew TT (ps)                    86.854 <= 80                        FAIL
+    core_clk insertion FF (ps)              267.590 <= 350                       PASS
+    core_clk skew FF (ps)                    82.394 <= 80                        FAIL
+    macro clock lead, least SS (ps)          20.858 reported, about 40 planned   REPORT
+    macro clock lead, least TT (ps)           7.227 reported, about 40 planned   REPORT
+    macro clock lead, least FF (ps)          -0.601 reported, about 40 planned   REPORT
+
+Skew after routing fell from run 014's 143 ps to 96 ps at SS on a tree built the same way; the cause of the difference was not traced.
+
+``make scan-shift`` passed on all 17 chains of the final netlist (18,584 scan flops, a shift of 1,244 cycles), and ``make reset-x`` passed on the RTL and the final netlist.

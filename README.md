@@ -16,23 +16,23 @@ Figures come from run 016 unless a row names another source. Run 016 is the RTL 
 |---|---|---|---|
 | Core clock, setup at SS | 875 MHz (1.142 ns) | -44.9 ps, 22 endpoints, TNS -0.300 ns (sign-off, both modes), open; +0.13 ps at global routing (flow view); every cell on the failing paths is already SL, so the swap ECO cannot reach them | 016 |
 | Hold at FF | 8 ps uncertainty | -4.1 ps, 19 endpoints, all scan-in port paths through the port buffers (sign-off), open; -0.027 ps at TT on one | 016 |
-| Clock insertion, root gates included | 350 ps | 401 ps at SS, 338 at TT, 305 at FF, open (327 ps at SS with placement parasitics) | 014, `make layout-checks` |
-| Core skew | 80 ps | 143 ps at SS, 129 at TT, 123 at FF, open (47 ps at SS with placement parasitics) | 014, `make layout-checks` |
+| Clock insertion, root gates included | 350 ps | 361 ps at SS, open; 299 at TT and 268 at FF pass (run 014: 401 at SS) | 016, `make layout-checks` |
+| Core skew | 80 ps | 96 ps at SS, 87 at TT, 82 at FF, open (run 014: 143 at SS) | 016, `make layout-checks` |
 | Hit throughput | 8 bytes per lane and cycle, 3 or 4 lanes | 8.000 (65,280 bytes in 2,720 cycles, 3 lanes; sign-off goal) | 016 |
 | Cells | 50,000 planned, 150,000 at most synthesised | 132,876 synthesised (the size check passes) | 016 |
 | Outline | 1.3:1, 52% at RTL freeze | core 284.634 x 218.700 um (1.301), die 288.735 x 223.018 um; 56.9% of the core in the final database | 016 |
 | Signal layers | M1 to M7 | M2 to M7 | 016 |
-| SLVT share | 35% at most | 18.6% | 014, `make layout-checks` |
-| Flops behind clock gates | 90% at least | 95.1% | 014, `make layout-checks` |
+| SLVT share | 35% at most | 18.7% | 016, `make layout-checks` |
+| Flops behind clock gates | 90% at least | 95.1% | 016, `make layout-checks` |
 | Idle standard-cell power | 15% of full load at most | 13.0% (7.0 mW against 53.6 mW) | 014, `make idle-power` |
 | Static IR drop | 3% per rail | 2.02% (14.1 mV), passes | 016 |
-| Spares | 2% of cell area, every cell within 20 um | 2.62% at placement (124 groups); 2.42%, farthest cell 16.0 um | 016 placement; 014, `make layout-checks` |
-| Scan | sixteen core chains and one ring chain | 16 x 1,147 to 1,148 core flops, 1 x 224 ring flops; shift simulation passes on every chain of the final netlist; 34 scan port buffers | 014, `make scan-shift`; 016 placement |
-| Reset | no control output unknown after reset | passes on the RTL and on the final netlist (Icarus, four-state) | 014, `make reset-x` |
+| Spares | 2% of cell area, every cell within 20 um | 2.43% of the other cells, farthest cell 16.1 um (124 groups) | 016, `make layout-checks` |
+| Scan | sixteen core chains and one ring chain | 16 x 1,147 to 1,148 core flops, 1 x 224 ring flops; shift simulation passes on every chain of the final netlist (1,244 cycles); 34 scan port buffers | 016, `make scan-shift` |
+| Reset | no control output unknown after reset | passes on the RTL and on the final netlist (Icarus, four-state) | 016, `make reset-x` |
 | Function, equivalence, crossings | bench, gate-level runs, proofs | bench, coverage, mutants, gate-level runs (24 of 24), equivalence with synthesis, comparison with the RTL, structure and crossings pass | 016 |
 | Routing, DRC, LVS | clean | the router ended with 0 violations; sign-off's routing, DRC and LVS checks fail on wires that the ECO's extraction re-encoded (corner spacing on M2 to M5, 34,582 V1.M2.EN.2 markers among others, 18 M2 stubs missing from the GDS), fixed in the flow after the run; run 014, without an ECO, passed routing and LVS | 016 |
 
-Our own checks on run 016's final database (`make own-checks` inside `make signoff`) had not finished when these figures were written, so their rows still come from run 014.
+Of our own checks on run 016's final database (`make own-checks` inside `make signoff`), `make layout-checks`, `make scan-shift` and `make reset-x` had finished when these figures were written; the idle-power row still comes from run 014.
 
 ## What is closed and what is open
 
@@ -43,7 +43,7 @@ Open, in order of the next work (`signoff/pending` lists each with its figure):
 - Sign-off of the ECO's extraction fix: `make signoff` again from the detailed-route database (about 1 hour 15 minutes), which should clear the routing, DRC and LVS failures of run 016.
 - Setup (-44.9 ps at SS on lane 1's adders). Every cell on the failing paths is already SL, so only sizing or restructuring can help, and sizing on the routed block needs its nets routed again: the router over the routed block grew about 17 GB for each tenth of its first pass (run 015). The next attempts are margin at global routing for these paths, or sizing before detailed routing.
 - Hold on the scan-in port paths (-4.1 ps at FF): the port buffers drive scan inputs directly, with no combinational cell for the ECO to slow; a delay cell at those buffers at placement is the likely fix.
-- Clock insertion and skew after routing (run 014: 401 and 143 ps at SS against 350 and 80; 327 and 47 ps with placement parasitics). In run 014 the H-tree's fifth-level nets were routed 1.0 to 1.9 times their half-perimeter (read from its DEF), while the branches are balanced on placement estimates; clock slew at TT is 128.9 ps on 20 pins. The macro clocks' lead over their registers fell to 12.9 ps at SS, -1.7 at TT and -10.0 at FF at the least in run 014 (reported by `make layout-checks`, which judges no bound on it; the macros' input hold passes in sign-off).
+- Clock insertion and skew after routing: 361 and 96 ps at SS in run 016 against 350 and 80 (run 014: 401 and 143; 327 and 47 ps with placement parasitics). In run 014 the H-tree's fifth-level nets were routed 1.0 to 1.9 times their half-perimeter (read from its DEF), while the branches are balanced on placement estimates; clock slew at TT is 128.9 ps on 20 pins. The macro clocks' lead over their registers is 20.9 ps at SS, 7.2 at TT and -0.6 at FF at the least in run 016 (planned about 40) (reported by `make layout-checks`, which judges no bound on it; the macros' input hold passes in sign-off).
 - Data slew (257 pins over 320 ps at SS), which the swap ECO does not repair.
 - Detailed routing takes 2 hours 49 minutes on eleven threads and 39 GB, so a full run from the floorplan takes most of a working session, and nothing heavy runs beside it.
 
