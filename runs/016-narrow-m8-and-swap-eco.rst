@@ -88,3 +88,5 @@ Our own checks
 Skew after routing fell from run 014's 143 ps to 96 ps at SS on a tree built the same way; the cause of the difference was not traced.
 
 ``make scan-shift`` passed on all 17 chains of the final netlist (18,584 scan flops, a shift of 1,244 cycles), and ``make reset-x`` passed on the RTL and the final netlist.
+
+``make idle-power`` passed: idle standard-cell power is 13.3% of full load (7.112 mW against 53.540 mW; with the macros, 116.8 and 165.2 mW). ``make eco-check-test`` passed: the ECO check refused an inverter moved from INVx1 to INVx2 on the ECO's database (FLW-0986, then FLW-0996). ``make signoff`` therefore ended with an error, from the sign-off verdict and the four layout-check misses.

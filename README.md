@@ -24,7 +24,7 @@ Figures come from run 016 unless a row names another source. Run 016 is the RTL 
 | Signal layers | M1 to M7 | M2 to M7 | 016 |
 | SLVT share | 35% at most | 18.7% | 016, `make layout-checks` |
 | Flops behind clock gates | 90% at least | 95.1% | 016, `make layout-checks` |
-| Idle standard-cell power | 15% of full load at most | 13.0% (7.0 mW against 53.6 mW) | 014, `make idle-power` |
+| Idle standard-cell power | 15% of full load at most | 13.3% (7.1 mW against 53.5 mW) | 016, `make idle-power` |
 | Static IR drop | 3% per rail | 2.02% (14.1 mV), passes | 016 |
 | Spares | 2% of cell area, every cell within 20 um | 2.43% of the other cells, farthest cell 16.1 um (124 groups) | 016, `make layout-checks` |
 | Scan | sixteen core chains and one ring chain | 16 x 1,147 to 1,148 core flops, 1 x 224 ring flops; shift simulation passes on every chain of the final netlist (1,244 cycles); 34 scan port buffers | 016, `make scan-shift` |
@@ -32,7 +32,7 @@ Figures come from run 016 unless a row names another source. Run 016 is the RTL 
 | Function, equivalence, crossings | bench, gate-level runs, proofs | bench, coverage, mutants, gate-level runs (24 of 24), equivalence with synthesis, comparison with the RTL, structure and crossings pass | 016 |
 | Routing, DRC, LVS | clean | the router ended with 0 violations; sign-off's routing, DRC and LVS checks fail on wires that the ECO's extraction re-encoded (corner spacing on M2 to M5, 34,582 V1.M2.EN.2 markers among others, 18 M2 stubs missing from the GDS), fixed in the flow after the run; run 014, without an ECO, passed routing and LVS | 016 |
 
-Of our own checks on run 016's final database (`make own-checks` inside `make signoff`), `make layout-checks`, `make scan-shift` and `make reset-x` had finished when these figures were written; the idle-power row still comes from run 014.
+Our own checks ran on run 016's final database inside `make signoff`: `make layout-checks` fails on clock insertion at SS and skew, and `make scan-shift`, `make reset-x`, `make idle-power` and `make eco-check-test` pass.
 
 ## What is closed and what is open
 
