@@ -168,6 +168,74 @@ proc setup_swaps {guard max_passes} {
 set setup_swapped [setup_swaps 15 10]
 utl::info FLW 988 "eco: $setup_swapped cells swapped to a faster flavour for setup"
 
+# Slew: sign-off reads a data slew limit of 320 ps, and in run 017 two pins
+# stood 0.6 and 3.5 ps over it after routing. Each pin over the limit less the
+# flow's slew margin moves the cell that drives its net one flavour faster,
+# whose output edge is steeper for the same load, as long as the hold slack at
+# that output keeps the guard. Cells moved here are not moved back for hold.
+set slew_swapped_cells [dict create]
+proc slew_swaps {limit_ps guard max_passes} {
+  global slew_swapped_cells
+  set_max_transition $limit_ps [current_design]
+  set swaps 0
+  for {set pass 1} {$pass <= $max_passes} {incr pass} {
+    with_output_to_variable text {
+      report_check_types -max_slew -violators
+    }
+    set drivers [dict create]
+    set pins 0
+    foreach line [split $text "\n"] {
+      if {![regexp {^\s*(\S+)\s.*\(VIOLATED\)} $line -> name]} {
+        continue
+      }
+      incr pins
+      set pin [sta::find_pin $name]
+      if {$pin eq "NULL" || $pin eq ""} {
+        continue
+      }
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL"} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        continue
+      }
+      foreach driver [$net getITerms] {
+        if {[$driver isOutputSignal]} {
+          dict set drivers [[$driver getInst] getName] $driver
+        }
+      }
+    }
+    set pass_swaps 0
+    dict for {name driver} $drivers {
+      set inst [$driver getInst]
+      if {![swappable $inst] || [faster_master $inst] eq "NULL"} {
+        continue
+      }
+      set out [sta::find_pin "$name/[[$driver getMTerm] getName]"]
+      if {$out eq "NULL" || $out eq "" || [get_property $out slack_min] < $guard} {
+        continue
+      }
+      $inst swapMaster [faster_master $inst]
+      dict set slew_swapped_cells $name 1
+      incr pass_swaps
+    }
+    incr swaps $pass_swaps
+    puts [format "eco slew pass %d: %d pins over %.0f ps, %d drivers, %d swaps" \
+      $pass $pins $limit_ps [dict size $drivers] $pass_swaps]
+    if {$pass_swaps == 0} {
+      break
+    }
+  }
+  return $swaps
+}
+# The liberty limit is 320 ps; the flow repairs to 25% under it before routing
+# (SLEW_MARGIN), and here to 5% under it, so that a pin just at the limit in the
+# flow's extraction still passes in sign-off's.
+set slew_swapped [slew_swaps 304 15 3]
+utl::info FLW 1010 "eco: $slew_swapped cells swapped to a faster flavour for slew"
+
 # Hold: on each short path, the combinational cell with the most setup slack
 # moves one flavour slower, as long as that slack stays above the guard. The
 # flow's hold margin is the target; setup keeps a guard of 20 ps.
@@ -185,6 +253,32 @@ proc slower_master {inst} {
   return [$db findMaster "$stem[lindex $flavours [expr {$index - 1}]]"]
 }
 
+# A launch register may move one flavour slower when every one of its output
+# and data pins keeps the setup guard. Clock gates and macros are not registers
+# here, and a register with no slower flavour stays.
+proc launch_slower_ok {inst guard} {
+  set master [$inst getMaster]
+  if {![$master isSequential] || [$master getType] ne "CORE"
+      || [string match ICG* [$master getName]] || [slower_master $inst] eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {CLOCK POWER GROUND}} {
+      continue
+    }
+    set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+    if {$pin eq "NULL" || $pin eq ""} {
+      continue
+    }
+    set slack [get_property $pin slack_max]
+    if {$slack ne "INF" && $slack < $guard} {
+      return 0
+    }
+  }
+  return 1
+}
+
 proc hold_swaps {margin guard max_passes} {
   set swaps 0
   for {set pass 1} {$pass <= $max_passes} {incr pass} {
@@ -198,6 +292,7 @@ proc hold_swaps {margin guard max_passes} {
     set paths {}
     foreach end $ends {
       set outputs {}
+      set launch ""
       foreach pin [lreverse [[$end path] pins]] {
         if {[get_property $pin direction] ne "output"} {
           continue
@@ -209,19 +304,20 @@ proc hold_swaps {margin guard max_passes} {
         if {[[[$iterm getInst] getMaster] isSequential]} {
           # The launch register: what came before it is the clock network
           set outputs {}
+          set launch [$iterm getInst]
         } else {
           lappend outputs $pin [$iterm getInst]
         }
       }
-      lappend paths $outputs
+      lappend paths $launch $outputs
     }
     set done [dict create]
     set pass_swaps 0
-    foreach outputs $paths {
+    foreach {launch outputs} $paths {
       set best ""
       set best_slack $guard
       foreach {pin inst} $outputs {
-        if {[dict exists $done [$inst getName]]} {
+        if {[dict exists $done [$inst getName]] || [dict exists $::slew_swapped_cells [$inst getName]]} {
           continue
         }
         if {![swappable $inst] || [slower_master $inst] eq "NULL"} {
@@ -232,6 +328,15 @@ proc hold_swaps {margin guard max_passes} {
           set best $inst
           set best_slack $slack
         }
+      }
+      if {$best eq "" && $launch ne "" && ![dict exists $done [$launch getName]]
+          && [launch_slower_ok $launch $guard]} {
+        # No combinational cell on the path can give the delay (a register's
+        # output straight into the next one's scan input, run 017): the launch
+        # register moves one flavour slower, which lengthens its clock-to-output
+        # on every path it starts, so its setup slack is read at its output
+        # and at its data input first.
+        set best $launch
       }
       if {$best ne ""} {
         dict set done [$best getName] 1
