@@ -13,14 +13,13 @@ BENCH_SOURCES = $(sort $(wildcard tb/acc_tb_*.sv)) tb/acc_engine_tb.sv
 BENCH_CASES = $(sort $(wildcard tests/cases/*.hex))
 BENCH_RUN = $(BENCH_BINARY)
 
-# REVISION=A1 builds the patched copy and runs it on the model's A1 programs. The
-# bench reads its programs from tests/cases under its working directory, so the
-# A1 runs start in their own build folder.
+# REVISION=A1 builds the patched copy and runs it on the model's A1 programs,
+# which the bench reads from the folder that +cases names.
 ifeq ($(REVISION),A1)
 BENCH_BUILD = $(A1_BUILD)/bench
 BENCH_RTL = $(A1_RTL)
 BENCH_CASES = $(A1_CASES)
-BENCH_RUN = env -C $(BENCH_BUILD) $(CURDIR)/$(BENCH_BINARY)
+BENCH_RUN = $(BENCH_BINARY) +cases=$(A1_CASE_DIR)
 else ifneq ($(REVISION),A0)
 $(error REVISION must be A0 or A1)
 endif

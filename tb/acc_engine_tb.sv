@@ -1169,11 +1169,15 @@ module acc_engine_tb;
   // Run
   initial begin
     string file;
+    string cases;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
     if ($test$plusargs("trace")) trace = 1'b1;
-    if (test_name == "random") file = $sformatf("tests/cases/random_%0d.hex", seed);
-    else file = $sformatf("tests/cases/%s.hex", test_name);
+    // The programs' folder, tests/cases unless +cases= names another (revision
+    // A1's programs lie in the A1 build folder)
+    if (!$value$plusargs("cases=%s", cases)) cases = "tests/cases";
+    if (test_name == "random") file = $sformatf("%s/random_%0d.hex", cases, seed);
+    else file = $sformatf("%s/%s.hex", cases, test_name);
     for (int index = 0; index < 2; index++) program_memory[index] = '0;
     $readmemh(file, program_memory);
     if (program_memory[0].op != OP_BEGIN || program_memory[0].b != PROGRAM_MAGIC)
