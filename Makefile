@@ -4,12 +4,13 @@ SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF ?= signoff
 CONFIG := signoff/acc_engine.toml
+A1_CONFIG := signoff/acc_engine_a1.toml
 SIGNOFF_FUNCTION := lock,design,bench,mutants,coverage
 UNIT_TESTS := lane-test front-test cache-test miss-test ring-test
 
 include $(sort $(wildcard mk/*.mk))
 
-.PHONY: help test ci ci-function ci-flow signoff-function signoff-early unit signoff own-checks views
+.PHONY: help test ci ci-function ci-flow signoff-function signoff-early unit signoff own-checks views a1-views
 
 help:
 	@echo "make test       the sign-off command's lock, design, bench, mutants and coverage checks on the RTL"
@@ -24,7 +25,10 @@ help:
 	@echo "make gds-compare       layer-by-layer comparison of the A0 and A1 GDS (A0_GDS, A1_GDS)"
 	@echo "make gds-compare-test  the comparison on the A0 GDS itself and on bad copies of it"
 	@echo "make spare-map         doc/spare_cells.rst and its picture from the final database"
-	@echo "make signoff    the block from this checkout to GDS, the sign-off command and our own checks"
+	@echo "make a1         revision A1: the patched RTL's synthesis, and A0's final database with both metal-only changes"
+	@echo "make a1-views   A1's hand-off views in build/a1/views"
+	@echo "make a1-checks  A1's spare cells per change, and the GDS comparison with A0"
+	@echo "make signoff    A0 and A1 from this checkout to GDS, the sign-off command and our own checks on each"
 
 # Function
 signoff-function:
@@ -60,22 +64,31 @@ ci:
 # never sees).
 VIEWS := build/views
 
-views: final
-	ACC_MODE=func $(ORFS) run RUN_SCRIPT=flow/views_sdc.tcl RUN_LOG_NAME_STEM=6_views_func
-	ACC_MODE=shift $(ORFS) run RUN_SCRIPT=flow/views_sdc.tcl RUN_LOG_NAME_STEM=6_views_shift
-	ln -sf 6_final.odb $(FLOW_RESULTS)/6_views.odb
-	ln -sf 6_final.spef $(FLOW_RESULTS)/6_views.spef
-	grep -v '^set_driving_cell' $(FLOW_RESULTS)/6_final_func.sdc > $(FLOW_RESULTS)/6_views.sdc
-	$(ORFS) do-generate_abstract ABSTRACT_SOURCE=6_views CORNERS=slow
-	$(ORFS) do-generate_abstract ABSTRACT_SOURCE=6_views CORNERS=fast
-	rm -rf $(VIEWS)
-	mkdir -p $(VIEWS)
-	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/6_final.spef $(VIEWS)/
-	cp $(FLOW_RESULTS)/6_final_func.sdc $(FLOW_RESULTS)/6_final_shift.sdc $(VIEWS)/
-	cp $(FLOW_RESULTS)/acc_engine.lef $(FLOW_RESULTS)/acc_engine_slow.lib $(FLOW_RESULTS)/acc_engine_fast.lib $(VIEWS)/
+# Arguments: the flow's make command, its results folder, the views folder
+define write_views
+	ACC_MODE=func $(1) run RUN_SCRIPT=flow/views_sdc.tcl RUN_LOG_NAME_STEM=6_views_func
+	ACC_MODE=shift $(1) run RUN_SCRIPT=flow/views_sdc.tcl RUN_LOG_NAME_STEM=6_views_shift
+	ln -sf 6_final.odb $(2)/6_views.odb
+	ln -sf 6_final.spef $(2)/6_views.spef
+	grep -v '^set_driving_cell' $(2)/6_final_func.sdc > $(2)/6_views.sdc
+	$(1) do-generate_abstract ABSTRACT_SOURCE=6_views CORNERS=slow
+	$(1) do-generate_abstract ABSTRACT_SOURCE=6_views CORNERS=fast
+	rm -rf $(3)
+	mkdir -p $(3)
+	cp $(2)/6_final.gds $(2)/6_final.v $(2)/6_final.spef $(3)/
+	cp $(2)/6_final_func.sdc $(2)/6_final_shift.sdc $(3)/
+	cp $(2)/acc_engine.lef $(2)/acc_engine_slow.lib $(2)/acc_engine_fast.lib $(3)/
+endef
 
-# Whole sign-off: the command on the final database, which writes its figures to
-# runs/signoff.csv, then every check of our own, each run even when another fails
+views: final
+	$(call write_views,$(ORFS),$(FLOW_RESULTS),$(VIEWS))
+
+a1-views: a1-layout
+	$(call write_views,$(A1_ORFS),$(A1_RESULTS),$(A1_BUILD)/views)
+
+# Whole sign-off: the command on each revision's final database, which writes
+# its figures to runs/signoff.csv, then every check of our own on it, each run
+# even when another fails. A1 is built from A0's final database.
 OWN_CHECKS := layout-checks scan-shift reset-x idle-power eco-check-test
 
 own-checks:
@@ -83,6 +96,15 @@ own-checks:
 
 signoff: views
 	mkdir -p build/signoff
+	rm -f build/signoff/*.status
 	$(SIGNOFF) run $(CONFIG) --out build/signoff/acc_engine -j 8 --record; echo $$? > build/signoff/acc_engine.status
-	$(MAKE) --no-print-directory own-checks
-	test "$$(cat build/signoff/acc_engine.status)" = 0
+	$(MAKE) --no-print-directory own-checks; echo $$? > build/signoff/own.status
+	$(MAKE) --no-print-directory a1-synth a1-views; echo $$? > build/signoff/a1_build.status
+	if [ "$$(cat build/signoff/a1_build.status)" = 0 ]; then \
+	  $(SIGNOFF) run $(A1_CONFIG) --out build/signoff/acc_engine_a1 -j 8 --record; echo $$? > build/signoff/acc_engine_a1.status; \
+	  $(MAKE) --no-print-directory a1-own-checks; echo $$? > build/signoff/a1_own.status; \
+	fi
+	grep -H . build/signoff/*.status
+	for name in acc_engine own a1_build acc_engine_a1 a1_own; do \
+	  test "$$(cat build/signoff/$$name.status 2>/dev/null)" = 0 || exit 1; \
+	done

@@ -2,7 +2,7 @@
 
 GDS_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
 A0_GDS ?= $(FLOW_RESULTS)/6_final.gds
-A1_GDS ?= build/a1/6_final.gds
+A1_GDS ?= build/a1/flow/results/asap7/acc_engine/base/6_final.gds
 GDS_COMPARE ?= build/gds_compare
 GDS_THREADS := 4
 
