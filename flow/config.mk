@@ -118,3 +118,8 @@ export DETAILED_ROUTE_THREADS = 11
 # skipped, because it runs the router again on the whole block, and antennas are
 # repaired after global routing and judged by sign-off.
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+
+# Sizing after the ECO's flavour swaps (mk/flow.mk, eco stage): off, because the
+# nets that it routes again broke corner spacing against their neighbours on
+# run 017's database, which the scratch router did not report
+export ECO_SIZING = 0

@@ -28,12 +28,42 @@ report_worst_slack -min
 report_tns
 report_slack before
 
-# Nothing to do when the swaps closed setup: the list stays empty
+# Data pins whose slew is over the limit less 5% (the slew pass of
+# eco_timing.tcl aims at the same), each with the cell that drives its net
+set slew_limit 304
+proc slew_drivers {} {
+  set_max_transition $::slew_limit [current_design]
+  with_output_to_variable text {
+    report_check_types -max_slew -violators
+  }
+  set drivers [dict create]
+  foreach line [split $text "\n"] {
+    if {![regexp {^\s*(\S+)\s.*\(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach driver [[$iterm getNet] getITerms] {
+      if {[$driver isOutputSignal]} {
+        dict lappend drivers [[$driver getInst] getName] $pin
+      }
+    }
+  }
+  return $drivers
+}
+
+# Nothing to do when the swaps closed setup and slew: the list stays empty
 file delete -force $results/eco_size
 file mkdir $results/eco_size
 close [open $results/eco_size/eco_cells.txt w]
-if {[llength [find_timing_paths -path_delay max -slack_max 0]] == 0} {
-  utl::info FLW 1061 "eco size: setup met, no cell is sized"
+if {[llength [find_timing_paths -path_delay max -slack_max 0]] == 0 && [dict size [slew_drivers]] == 0} {
+  utl::info FLW 1061 "eco size: setup and slew met, no cell is sized"
   return
 }
 
@@ -187,6 +217,58 @@ for {set move 1} {$move <= 200} {incr move} {
 }
 utl::info FLW 1062 [format "eco size: %d cells sized in %d trials, %d s, %d endpoints left that no move improves" \
   [dict size $sized] $trials [expr {[clock seconds] - $started}] [dict size $stuck]]
+
+# Slew: the driver of each net with a pin over the limit takes the smallest
+# candidate that brings every such pin under it, keeping setup at its
+# output at least where it was or above the margin, and hold above the
+# margin (or where it was). In run 017 two pins stood 0.6 and 3.5 ps over
+# 320 ps after routing, on a crossbar OR4x1 that drives 60 um to lane 0.
+set slew_stuck 0
+dict for {name pins} [slew_drivers] {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || ![sizable $inst]} {
+    incr slew_stuck
+    puts "eco size: slew at [llength $pins] pins of $name, which is not sized"
+    continue
+  }
+  set original [$inst getMaster]
+  set output ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set output [sta::find_pin "$name/[[$iterm getMTerm] getName]"]
+    }
+  }
+  set setup_before [get_property $output slack_max]
+  set hold_before [get_property $output slack_min]
+  set chosen ""
+  foreach candidate [size_candidates $inst] {
+    $inst swapMaster $candidate
+    incr trials
+    set worst 0
+    foreach pin $pins {
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    set setup_after [get_property $output slack_max]
+    set hold_after [get_property $output slack_min]
+    $inst swapMaster $original
+    if {$worst < $slew_limit && ($setup_after >= $margin || $setup_after >= $setup_before)
+        && ($hold_after >= $hold_margin || $hold_after >= $hold_before)} {
+      set chosen $candidate
+      break
+    }
+  }
+  if {$chosen eq ""} {
+    incr slew_stuck
+    puts "eco size: slew at [llength $pins] pins of $name, no candidate brings them under $slew_limit ps"
+    continue
+  }
+  if {![dict exists $sized $name]} {
+    dict set sized $name [$original getName]
+  }
+  puts "eco size: $name [$original getName] to [$chosen getName] for slew at [llength $pins] pins"
+  $inst swapMaster $chosen
+}
+utl::info FLW 1063 [format "eco size: %d nets over %d ps of slew left that no size fixes" $slew_stuck $slew_limit]
 report_slack sized
 
 # Legalise the sized cells only: every other cell is locked around the

@@ -83,8 +83,9 @@ GRT_FILES := flow/layer_rc.tcl flow/before_global_route.tcl flow/clock_rebalance
 GRT_SETTINGS := [A-Z_]*GLOBAL_ROUTE[A-Z_]*|SKIP_INCREMENTAL_REPAIR|ROUTING_LAYER_ADJUSTMENT|SLEW_MARGIN|CAP_MARGIN
 ROUTE_FILES := flow/layer_rc.tcl
 ROUTE_SETTINGS := [A-Z_]*DETAIL_ROUTE[A-Z_]*|DETAILED_ROUTE_[A-Z_]*|SKIP_ANTENNA_REPAIR_POST_DRT
-ECO_FILES := flow/eco_extract.tcl flow/eco_timing.tcl flow/eco_check.tcl flow/layer_rc.tcl
-ECO_SETTINGS := [A-Z]*_SLACK_MARGIN|FILL_CELLS
+ECO_FILES := flow/eco_extract.tcl flow/eco_timing.tcl flow/eco_check.tcl flow/layer_rc.tcl \
+	flow/eco_size.tcl flow/eco_size_route.tcl flow/eco_spares.tcl flow/eco_route.py
+ECO_SETTINGS := [A-Z]*_SLACK_MARGIN|FILL_CELLS|ECO_SIZING
 FINAL_FILES := flow/layer_rc.tcl
 FINAL_SETTINGS := [A-Z_]*FINAL[A-Z_]*|GDS_[A-Z_]*|USE_FILL|SKIP_REPORT_METRICS
 FINAL_ODB := $(FLOW_RESULTS)/6_final.odb
@@ -106,12 +107,22 @@ route: grt
 	  $(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route && \
 	  mv $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_2_drt.odb)
 
-# Timing ECO on the routed database (flavour swaps, no wire changes), then fill
+# Timing ECO on the routed database: flavour swaps, which keep every wire; with
+# ECO_SIZING = 1 in flow/config.mk, then sizing for what the swaps leave of
+# setup and slew, with only the sized cells' nets routed again (eco_size_route.tcl,
+# the router in a scratch session that holds every other wire); then fill.
+# Sizing is off: on run 017 it closed slew, and sign-off's routing check then
+# found 30 corner-spacing and minimum-area violations between the rerouted nets
+# and held ones, which the scratch router had not reported.
+ECO_SIZE := $(shell sed -n 's/^export ECO_SIZING = //p' flow/config.mk)
 eco: route
 	$(call stage_run,eco,$(ECO_FILES),$(ECO_SETTINGS),$(FLOW_STAMPS)/route,\
-	  rm -f $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_4_* $(FLOW_RESULTS)/5_3_* $(FLOW_RESULTS)/5_route.* && \
+	  rm -rf $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_4_* $(FLOW_RESULTS)/5_3_* $(FLOW_RESULTS)/5_route.* $(FLOW_RESULTS)/eco_size && \
 	  $(ORFS) run RUN_SCRIPT=flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract && \
 	  $(ORFS) run RUN_SCRIPT=flow/eco_timing.tcl RUN_LOG_NAME_STEM=5_4_eco && \
+	  { test "$(ECO_SIZE)" != 1 || { \
+	    $(ORFS) run RUN_SCRIPT=flow/eco_size.tcl RUN_LOG_NAME_STEM=5_4_eco_size && \
+	    $(ORFS) run RUN_SCRIPT=flow/eco_size_route.tcl RUN_LOG_NAME_STEM=5_4_eco_size_route; }; } && \
 	  test -f $(FLOW_RESULTS)/5_2_route.odb && \
 	  $(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc)
 
