@@ -178,7 +178,7 @@ proc eco_move_pin {iterm net} {
 # this database. The detailed router on the whole routed block grew past the
 # machine's memory, and the incremental global router destroyed the wires of
 # nets that it was not asked to touch, so neither runs in this session.
-proc eco_route_changed {work_dir} {
+proc eco_route_pass {work_dir} {
   set block [ord::get_db_block]
   file mkdir $work_dir
   set route_script [file join $::eco_flow_dir eco_route.py]
@@ -248,6 +248,107 @@ proc eco_route_changed {work_dir} {
     }
   }
   utl::error FLW 1042 "eco route: violations left after four rounds"
+}
+
+# The scratch router reports its own wires clean, but on run 017's database the
+# database that took them back broke corner spacing between new wires and held
+# neighbours, minimum area on kept pads and a cut on a spare tie net (sign-off's
+# routing check). So after each pass the router's checker runs over the changed
+# nets' surroundings here, where every net is an ordinary net again, and the nets
+# in the violations that involve a changed net are routed again from their pin
+# vias in the next pass, up to ECO_CHECK_PASSES passes in all (2 unless set).
+# What the last pass leaves is reported and stays for sign-off to judge.
+proc eco_route_changed {work_dir} {
+  set passes [expr {[info exists ::env(ECO_CHECK_PASSES)] ? $::env(ECO_CHECK_PASSES) : 2}]
+  for {set pass 1} {$pass <= $passes} {incr pass} {
+    eco_route_pass $work_dir/pass$pass
+    set nets [eco_check_changed $work_dir/pass$pass]
+    if {![llength $nets]} {
+      return
+    }
+    if {$pass == $passes} {
+      break
+    }
+    set block [ord::get_db_block]
+    foreach name $nets {
+      eco_mark_rebuilt [$block findNet $name]
+    }
+    utl::warn FLW 1054 "eco check pass $pass: [llength $nets] nets routed again: [lrange $nets 0 19]"
+  }
+  utl::warn FLW 1055 "eco route: the router's checker still finds violations on [llength $nets] nets after $passes passes, see $work_dir"
+}
+
+# Nets in the violations that the router's checker finds within 5 um of the
+# box of the changed nets' pins, in which their new wires lie. Violations within 0.5 um of the checked box's
+# edge are the box's own cut, and supply nets are never routed again.
+proc eco_check_changed {work_dir} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set x_min 1e12
+  set y_min 1e12
+  set x_max -1e12
+  set y_max -1e12
+  foreach name $::eco_changed_nets {
+    set net [$block findNet $name]
+    foreach box [lmap iterm [$net getITerms] {[$iterm getInst] getBBox}] {
+      set x_min [expr {min($x_min, [$box xMin])}]
+      set y_min [expr {min($y_min, [$box yMin])}]
+      set x_max [expr {max($x_max, [$box xMax])}]
+      set y_max [expr {max($y_max, [$box yMax])}]
+    }
+  }
+  set margin [expr {5 * $dbu}]
+  set box [list [expr {int($x_min - $margin)}] [expr {int($y_min - $margin)}] \
+    [expr {int($x_max + $margin)}] [expr {int($y_max + $margin)}]]
+  file mkdir $work_dir
+  set report $work_dir/eco_check.rpt
+  set started [clock seconds]
+  drt::check_drc -box $box -output_file $report -marker_name eco_check
+  set edge [expr {0.5 * $dbu}]
+  set nets {}
+  set count 0
+  set file [open $report]
+  set sources {}
+  while {[gets $file line] >= 0} {
+    if {[regexp {^\s*srcs:(.*)$} $line -> words]} {
+      set sources {}
+      foreach word [split [string trim $words]] {
+        if {[string match net:* $word]} {
+          lappend sources [string range $word 4 end]
+        }
+      }
+    } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> left bottom right top]} {
+      if {$left * $dbu < [lindex $box 0] + $edge || $bottom * $dbu < [lindex $box 1] + $edge
+          || $right * $dbu > [lindex $box 2] - $edge || $top * $dbu > [lindex $box 3] - $edge} {
+        continue
+      }
+      # Only a violation that involves a net of this ECO is its own: the
+      # checker also reports marks across the routed A0 block that the
+      # router left (end-of-line keep-outs, mostly), which sign-off passes.
+      set own 0
+      foreach name $sources {
+        if {[lsearch -exact $::eco_changed_nets $name] >= 0} {
+          set own 1
+        }
+      }
+      if {!$own} {
+        continue
+      }
+      incr count
+      foreach name $sources {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}
+            && [lsearch -exact $nets [$net getName]] < 0} {
+          lappend nets [$net getName]
+        }
+      }
+    }
+  }
+  close $file
+  utl::info FLW 1056 [format "eco check: %d violations within %.1f x %.1f um, %d nets in them, %d s" $count \
+    [expr {([lindex $box 2] - [lindex $box 0]) / double($dbu)}] [expr {([lindex $box 3] - [lindex $box 1]) / double($dbu)}] \
+    [llength $nets] [expr {[clock seconds] - $started}]]
+  return $nets
 }
 
 # Encodes each net's wire from the entries that eco_route.py wrote. APPEND
