@@ -25,17 +25,17 @@ acc_engine,bench_strided_fp64_bytes,4096
 acc_engine,bench_strided_fp64_cycles,256
 acc_engine,bench_workload_from_ns,15567
 acc_engine,bench_workload_to_ns,22999
-acc_engine,cell_area_um2,19570.7
+acc_engine,cell_area_um2,19858.5
 acc_engine,core_area_um2,62249.5
 acc_engine,die_area_um2,64393.1
 acc_engine,excepted_endpoints,352
 acc_engine,exceptions,8
 acc_engine,hit_bytes_per_lane_cycle,8
-acc_engine,hold_slack_ns,-0.004107
+acc_engine,hold_slack_ns,0.010003
 acc_engine,max_delays_ns,1.142
 acc_engine,period_ns,1.142
-acc_engine,power_mw,165.222
-acc_engine,setup_slack_ns,-0.044856
-acc_engine,synth_cells,132876
-acc_engine,timed_endpoints,79428
-acc_engine,wire_length_um,1.28721e+06
+acc_engine,power_mw,167.658
+acc_engine,setup_slack_ns,0.023249
+acc_engine,synth_cells,131574
+acc_engine,timed_endpoints,79980
+acc_engine,wire_length_um,1.27461e+06
