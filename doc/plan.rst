@@ -280,6 +280,6 @@ Revision A1 makes two changes, each an RTL patch in ``eco/`` and a script on the
 
 In RTL terms the flag loads ``!rst & (event | flag & !(status_clear & access_data[3]))``, where the event is the OR of the three lanes' ``overflow`` flops, which takes 7 to 9 gates. Its read leg ``flag & select_status & !access_write`` is ORed into the D input of ``response_data[3]`` behind the response mux. A ``STATUS`` read never fails and never finishes a table access, so the leg needs no other term. The ``STATUS`` decode is kept as a net of its own in A0, so the leg takes about 4 gates and the whole change 11 to 13 gates and the scan flop.
 
-Each script finds its spare cells and nets by query, connects them, and routes only the changed nets in a scratch session read from the DEF, in which every other net is special wiring that the router cannot move. A changed net keeps the vias on its pins, so M1 and the pins' V1 cuts stay as A0 drew them, and a net that only gains loads keeps its whole wire. The scratch router does not see corner spacing against that special wiring: on run 017 both changes and the sizing step came back with corner-spacing, minimum-area and cut violations that the router had reported clean. So once the new wires are back in the database, the router's own checker runs over the changed nets' surroundings, and the nets in any violation that involves a changed net are routed again from their pin vias, once; what remains is reported and left to sign-off. A1 has its own sign-off configuration, which shares everything but the design, the files and the power run with A0's and adds a frozen comparison with A0's final database: placement, base layers, pins, outline, ports and the clock tree, with the flag flop as the one sink that A1 adds, and M1 unchanged.
+Each script finds its spare cells and nets by query, connects them, and routes only the changed nets in a scratch session read from the DEF, in which every other net is special wiring that the router cannot move. A changed net keeps the vias on its pins, so M1 and the pins' V1 cuts stay as A0 drew them, and a net that only gains loads keeps its whole wire. The scratch router does not see corner spacing against that special wiring: on run 017 both changes and the sizing step came back with corner-spacing, minimum-area and cut violations that the router had reported clean. So once the new wires are back in the database, the router's own checker runs over the changed nets' surroundings, and the nets in any violation that involves a changed net are routed again from their pin vias, once; what remains is reported and left to sign-off. On run 018 the first change came back clean, and for the second the repeat pass left as many violations as the first (19), so the method still needs the held wires in a form whose corner spacing the router keeps. A1 has its own sign-off configuration, which shares everything but the design, the files and the power run with A0's and adds a frozen comparison with A0's final database: placement, base layers, pins, outline, ports and the clock tree, with the flag flop as the one sink that A1 adds, and M1 unchanged.
 
 The two GDS files are compared layer by layer (``make gds-compare``). Every layer is flattened and XORed in 30 um tiles, and each changed layer is listed with its added and removed polygons and their area. The comparison fails when any layer that the platform's layer map does not name as V1 or a layer above it differs, which includes M1, the front-end and threshold-voltage layers, the cell boundary and any unmapped layer. It also fails when a placed cell or macro of the top cell has moved, appeared or gone, because an empty macro view would escape the XOR. Via cells of the routing are left to the XOR. The spare-cell map (``make spare-map``) lists every group with its location and contents and marks the cells that A1 used, from the list of used cells written by the A1 ECO. This list has one spare instance per line, followed by the name of the change.

@@ -178,3 +178,12 @@ One row for each run that decided something. Timing is at the slow corner (SS, 0
      - 0
      - 65,081 after the first pass, 0 after the tenth; sign-off's routing, DRC and LVS not run
      - 57.1% utilisation; insertion 344 ps, skew 80.3 ps at SS on the final layout
+   * - 018
+     - from the floorplan with the count bits kept for A1, the clock pads re-balanced on global-route arrivals and the launch-register hold swaps; detailed routing to 0 violations (ten passes, 2 h 54 min), swap ECO, final; the whole sign-off command and our own checks; revision A1's ECOs on its final database
+     - 3
+     - +0.0232 at SS (sign-off, both modes); +0.0400 at global routing (flow view)
+     - 0
+     - +0.0100 at FF (sign-off)
+     - 0
+     - 67,672 after the first pass, 0 after the tenth; sign-off: routing, DRC and LVS pass
+     - 19,858 um2 of cells, 57.3% utilisation; insertion 351.5 ps, skew 61.8 ps at SS; static IR drop 2.49%; data slew over on one 150-load net
