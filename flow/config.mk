@@ -68,6 +68,7 @@ export SLEW_MARGIN = 25
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(ACC_FLOW)/after_global_place.tcl
+export PRE_RESIZE_TCL = $(ACC_FLOW)/before_resize.tcl
 export POST_DETAIL_PLACE_TCL = $(ACC_FLOW)/place_repair.tcl
 
 # Routing layers

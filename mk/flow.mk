@@ -28,9 +28,9 @@ SYNTH_SETTINGS := PLATFORM|DESIGN_NAME|ACC_RTL|VERILOG_FILES|SYNTH_[A-Z_]*|ACC_M
 FLOORPLAN_FILES := $(FLOW_SDC) flow/before_floorplan.tcl flow/plan.tcl flow/pins.tcl flow/macros.tcl flow/scan_common.tcl flow/scan_swap.tcl \
 	flow/tapcell.tcl flow/pdn.tcl flow/after_pdn.tcl flow/layer_rc.tcl
 FLOORPLAN_SETTINGS := SDC_FILE|ACC_[A-Z_]*|CORNERS|DIE_AREA|[A-Z]*_LIB_FILES|LAYER_PARASITICS_FILE|CORE_[A-Z_]*|FOOTPRINT_TCL|MACRO_[A-Z_]*|[A-Z_]*FLOORPLAN_TCL|TAPCELL_TCL|[A-Z_]*PDN_TCL|M[A-Z]*_ROUTING_LAYER
-PLACE_FILES := flow/after_global_place.tcl flow/scan_stitch.tcl flow/spares.tcl flow/place_repair.tcl
+PLACE_FILES := flow/after_global_place.tcl flow/scan_stitch.tcl flow/spares.tcl flow/before_resize.tcl flow/place_repair.tcl
 CHECK_FILES := flow/check_place.tcl $(FLOW_SDC)
-PLACE_SETTINGS := PLACE_[A-Z_]*|GPL_[A-Z_]*|[A-Z_]*PLACE_TCL|SLEW_MARGIN|CAP_MARGIN
+PLACE_SETTINGS := PLACE_[A-Z_]*|GPL_[A-Z_]*|[A-Z_]*PLACE_TCL|[A-Z_]*RESIZE_TCL|SLEW_MARGIN|CAP_MARGIN
 
 # Hash of the stage's files, its settings, the stage before it and the tools
 stage_hash = { cat $(1); grep -E '^export ($(2)) ' flow/config.mk; cat $(3) 2>/dev/null; \
