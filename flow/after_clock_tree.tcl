@@ -111,6 +111,7 @@ utl::info FLW 965 "[dict size $leaf_roots] leaf roots, $clusters of them over un
 # With every leaf two levels deep, the leaves differ by at most about 70 ps. BUFx2
 # pads add about 15 ps each in a chain against 22 ps for BUFx4, so the leaves end
 # closer to the target, and each pad has 70% of the area and less to switch.
+source [file join [file dirname [info script]] clock_pads.tcl]
 set pad_cell BUFx2_ASAP7_75t_SL
 set dbu [$block getDbUnitsPerMicron]
 set step 15.0
@@ -147,21 +148,26 @@ for {set round 0} {$round < 5} {incr round} {
       continue
     }
     dict set previous $root [list $count $mean]
-    set clock_pin [expr {[is_clock_gate $root] ? "CLK" : "A"}]
-    set box [$root getBBox]
-    set location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+    set side [pad_side $root [expr {int(floor(($target - $mean) / $step))}] $step]
     for {set index 0} {$index < $count} {incr index} {
-      insert_buffer -load_pins [get_pins [$root getName]/$clock_pin] -buffer_cell $pad_cell -location $location -buffer_name clock_pad_ -net_name clock_pad_net_
+      pad_add $root $side clock_pad_tree_$padded clock_pad_net_tree_$padded
+      incr padded
       incr inserted
     }
   }
   utl::info FLW 963 [format "balance round %d: target %.1f ps, step %.1f ps, %d buffers" $round $target $step $inserted]
-  incr padded $inserted
   if {!$inserted} {
     break
   }
 }
-utl::info FLW 964 "$padded balance buffers in front of [dict size $leaf_roots] leaf roots"
+set behind 0
+dict for {root registers} $leaf_roots {
+  lassign [pad_chain $root] side pads
+  if {$side eq "behind"} {
+    incr behind [llength $pads]
+  }
+}
+utl::info FLW 964 "$padded balance buffers at [dict size $leaf_roots] leaf roots, $behind of them behind clock gates"
 
 # Macro clock taps
 # Each macro gets a buffer of its own, fed from a tree net at or below the H-tree

@@ -2,7 +2,7 @@
 
 # The stage sources its hooks inside a proc, so the names that the procs below
 # share are declared global.
-global block core_net leaf_roots pad_cell changed_nets added_pads added removed_pads
+global block core_net leaf_roots changed_nets added_pads added removed_pads
 set block [ord::get_db_block]
 
 # Global routes
@@ -89,21 +89,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Pads in front of a root, nearest to the root first. A pad is a BUFx2 named
-# clock_pad_ that drives nothing but the next pad or the root.
-proc pads_of {root} {
-  set pads {}
-  set net [[clock_input $root] getNet]
-  while {[set driver [net_driver $net]] ne ""} {
-    set inst [$driver getInst]
-    if {![string match *clock_pad_* [$inst getName]] || [llength [$net getITerms]] != 2} {
-      break
-    }
-    lappend pads $inst
-    set net [[clock_input $inst] getNet]
-  }
-  return $pads
-}
+source [file join [file dirname [info script]] clock_pads.tcl]
 
 proc mean_arrival {root} {
   set times [lmap iterm [dict get $::leaf_roots $root] {arrival $iterm}]
@@ -133,10 +119,9 @@ foreach net [$block getNets] {
 }
 
 # Pad changes
-# A pad comes off next to the root, so the tap net above keeps its route unless
-# the root loses its last pad. A new pad goes in next to the root as well, and is
-# legalised alone, with every other cell held where it is.
-set pad_cell [[ord::get_db] findMaster BUFx2_ASAP7_75t_SL]
+# A pad comes off next to the root, so the net beyond it keeps its route. A new
+# pad goes in next to the root as well, on the side of the root's other pads, and
+# is legalised alone, with every other cell held where it is.
 set changed_nets {}
 set added_pads {}
 set removed_pads 0
@@ -144,35 +129,16 @@ set added 0
 
 proc remove_pad {root} {
   global changed_nets removed_pads
-  set input [clock_input $root]
-  set pad [lindex [pads_of $root] 0]
-  set pad_net [$input getNet]
-  set feed [[clock_input $pad] getNet]
-  $input disconnect
-  odb::dbInst_destroy $pad
-  odb::dbNet_destroy $pad_net
-  $input connect $feed
-  dict set changed_nets [$feed getName] 1
+  dict set changed_nets [[pad_remove $root] getName] 1
   incr removed_pads
 }
 
-proc add_pad {root} {
-  global block pad_cell changed_nets added_pads added
-  set input [clock_input $root]
-  set feed [$input getNet]
-  set pad [odb::dbInst_create $block $pad_cell clock_pad_routed_$added]
-  set pad_net [odb::dbNet_create $block clock_pad_net_routed_$added]
-  $pad_net setSigType CLOCK
-  $input disconnect
-  [$pad findITerm A] connect $feed
-  [$pad findITerm Y] connect $pad_net
-  $input connect $pad_net
-  set box [$root getBBox]
-  $pad setLocation [$box xMin] [$box yMin]
-  $pad setPlacementStatus PLACED
-  dict set changed_nets [$feed getName] 1
-  dict set changed_nets [$pad_net getName] 1
-  dict set added_pads [$pad getName] $pad
+proc add_pad {root side} {
+  global changed_nets added_pads added
+  foreach net [pad_add $root $side clock_pad_routed_$added clock_pad_net_routed_$added] {
+    dict set changed_nets [$net getName] 1
+  }
+  dict set added_pads clock_pad_routed_$added 1
   incr added
 }
 
@@ -195,8 +161,7 @@ proc legalise_pads {} {
 # The clock tree stage places the pads from placement estimates, which track the
 # routed clock latency poorly (correlation 0.39 on run 016), while global-route
 # parasitics track it closely (0.93). Each pad's delay is read from the chains in
-# place: the arrival at the root less that at the top pad's input, over the
-# chain's length. The target is the lowest mean that every root can reach with
+# place: the chain's delay over its length. The target is the lowest mean that every root can reach with
 # its own pads removed. Counts are rounded down, as at the clock tree stage, and
 # the rounds after the first correct the roots that came out more than one pad
 # from the target.
@@ -206,10 +171,10 @@ for {set round 0} {$round < 3} {incr round} {
   set steps {}
   set step_list {}
   dict for {root registers} $leaf_roots {
-    set pads [pads_of $root]
+    set pads [lindex [pad_chain $root] 1]
     dict set means $root [mean_arrival $root]
     if {[llength $pads]} {
-      set step [expr {([arrival [clock_input $root]] - [arrival [clock_input [lindex $pads end]]]) / [llength $pads]}]
+      set step [expr {[pad_chain_delay $root] / [llength $pads]}]
       dict set steps $root $step
       lappend step_list $step
     }
@@ -221,7 +186,7 @@ for {set round 0} {$round < 3} {incr round} {
     set target -Inf
     dict for {root mean} $means {
       set step [expr {[dict exists $steps $root] ? [dict get $steps $root] : $typical}]
-      set floor [expr {$mean - [llength [pads_of $root]] * $step}]
+      set floor [expr {$mean - [llength [lindex [pad_chain $root] 1]] * $step}]
       set target [expr {max($target, $floor)}]
     }
     utl::info FLW 967 [format "%d leaf roots, latest mean %.1f ps, target %.1f ps, typical pad %.1f ps" \
@@ -231,9 +196,9 @@ for {set round 0} {$round < 3} {incr round} {
   set changes {}
   dict for {root mean} $means {
     set step [expr {[dict exists $steps $root] ? [dict get $steps $root] : $typical}]
-    set count [expr {max(-[llength [pads_of $root]], int(floor(($target - $mean) / $step)))}]
+    set count [expr {max(-[llength [lindex [pad_chain $root] 1]], int(floor(($target - $mean) / $step)))}]
     if {$count != 0} {
-      dict set changes $root $count
+      dict set changes $root [list $count [pad_side $root $count $step]]
     }
   }
   if {![dict size $changes]} {
@@ -243,10 +208,11 @@ for {set round 0} {$round < 3} {incr round} {
   global_route -start_incremental
   set round_added $added
   set round_removed $removed_pads
-  dict for {root count} $changes {
+  dict for {root change} $changes {
+    lassign $change count side
     for {set index 0} {$index < abs($count)} {incr index} {
       if {$count > 0} {
-        add_pad $root
+        add_pad $root $side
       } else {
         remove_pad $root
       }
@@ -260,8 +226,15 @@ for {set round 0} {$round < 3} {incr round} {
 }
 
 set means [lmap root [dict keys $leaf_roots] {mean_arrival $root}]
-utl::info FLW 969 [format "rebalanced: %d pads added, %d removed, leaf means %.1f to %.1f ps" \
-  $added $removed_pads [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means]]
+set behind 0
+dict for {root registers} $leaf_roots {
+  lassign [pad_chain $root] side pads
+  if {$side eq "behind"} {
+    incr behind [llength $pads]
+  }
+}
+utl::info FLW 969 [format "rebalanced: %d pads added, %d removed, %d behind clock gates, leaf means %.1f to %.1f ps" \
+  $added $removed_pads $behind [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means]]
 
 # Nothing else may have moved
 # The incremental router once rerouted nets that were not dirty, so every other

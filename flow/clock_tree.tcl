@@ -336,10 +336,10 @@ utl::info FLW 977 "[llength $leaf_nets] ungated clusters"
 # at a 77 ps slew, and its gates came out 25 to 30 ps later than the others. A tap
 # of more than 16 loads gets more buffers beside its own, fed from the same net,
 # each driving one group of its loads by location, so the depth stays the same.
-set tap_size 16
-set tap_clones 0
-foreach tap $taps {
-  set net [$block findNet [lindex $tap 0]]
+proc clone_driver {net_name limit} {
+  global dbu tree_nets
+  set block [ord::get_db_block]
+  set net [$block findNet $net_name]
   set loads {}
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -349,7 +349,7 @@ foreach tap $taps {
       lappend loads [list $iterm [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
     }
   }
-  set groups [split_by_location $loads $tap_size]
+  set groups [split_by_location $loads $limit]
   for {set index 1} {$index < [llength $groups]} {incr index} {
     set buffer [odb::dbInst_create $block [$driver getMaster] "[$driver getName]_clone$index"]
     [$buffer findITerm A] connect [[$driver findITerm A] getNet]
@@ -365,10 +365,33 @@ foreach tap $taps {
     $buffer setLocation [$box xMin] [$box yMin]
     $buffer setPlacementStatus PLACED
     lappend tree_nets [$clone_net getName]
-    incr tap_clones
   }
+  return [expr {[llength $groups] - 1}]
+}
+
+set tap_clones 0
+foreach tap $taps {
+  incr tap_clones [clone_driver [lindex $tap 0] 16]
 }
 utl::info FLW 978 "$tap_clones buffers added beside crowded taps"
+
+# Crowded third level
+# The tap clones load the third level's nets. In run 018 the net over the lanes
+# drove four taps and three clones, with 119 ps of slew at the far taps at SS
+# (extracted) against 25 to 75 ps on the other tree nets measured, and took 62 ps
+# from its buffer's input to theirs against 35 ps on the next third-level net.
+# The lane gates below it were the latest leaves (up to 362.7 ps), so every other
+# leaf was padded up to them. A third-level net of more than four loads gets
+# clones of its buffer beside it in the same way.
+set level_clones 0
+foreach net $tree_nets {
+  foreach iterm [[$block findNet $net] getITerms] {
+    if {[$iterm isOutputSignal] && [string match clock_htree_3_* [[$iterm getInst] getName]]} {
+      incr level_clones [clone_driver $net 4]
+    }
+  }
+}
+utl::info FLW 1114 "$level_clones buffers added beside crowded third-level buffers"
 
 # Double width and spacing on the trunk and the H-tree
 create_ndr -name clock_double -width {*2} -spacing {*2}

@@ -77,9 +77,9 @@ check-floorplan: place
 	python3 scripts/check_floorplan.py $(FLOW_REPORTS)/floorplan.json
 
 # Clock tree, routing and the final database
-CTS_FILES := flow/clock_tree.tcl flow/after_clock_tree.tcl
+CTS_FILES := flow/clock_tree.tcl flow/after_clock_tree.tcl flow/clock_pads.tcl
 CTS_SETTINGS := CTS_[A-Z_]*|[A-Z_]*CTS_TCL|SKIP_CTS_REPAIR_TIMING|[A-Z]*_SLACK_MARGIN|TNS_END_PERCENT
-GRT_FILES := flow/layer_rc.tcl flow/before_global_route.tcl flow/clock_rebalance.tcl
+GRT_FILES := flow/layer_rc.tcl flow/before_global_route.tcl flow/clock_rebalance.tcl flow/clock_pads.tcl
 GRT_SETTINGS := [A-Z_]*GLOBAL_ROUTE[A-Z_]*|SKIP_INCREMENTAL_REPAIR|ROUTING_LAYER_ADJUSTMENT|SLEW_MARGIN|CAP_MARGIN
 ROUTE_FILES := flow/layer_rc.tcl
 ROUTE_SETTINGS := [A-Z_]*DETAIL_ROUTE[A-Z_]*|DETAILED_ROUTE_[A-Z_]*|SKIP_ANTENNA_REPAIR_POST_DRT
