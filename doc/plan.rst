@@ -232,7 +232,7 @@ The flow repairs timing after the clock tree and after global routing on estimat
      - 10.0 ps
      - 7.0 ps
 
-The repair after the tree and after global routing therefore works to a setup margin of 40 ps, which covers every class but a few endpoints behind the FP64 round-up bit, whose register is now split by slice, and to a hold margin of 10 ps, which covers the register paths with 3 ps to spare. Hold on core_clk inputs differs more, because a port's budget counts from the mean clock arrival while its register's own clock spreads further once routed, so the flow times those inputs 25 ps earlier than their budget (``ACC_PORT_HOLD_MARGIN``, read only by the flow). Data slew read up to 34% over the 320 ps limit on nets that the repair at global routing had passed, so repair aims 25% under the limit.
+The repair after the tree and after global routing therefore works to a setup margin of 40 ps, which covers every class but a few endpoints behind the FP64 round-up bit, whose register is now split by slice, and to a hold margin of 10 ps, which covers the register paths with 3 ps to spare. Hold on core_clk inputs differs more, because a port's budget counts from the mean clock arrival while its register's own clock spreads further once routed, so the flow times those inputs 25 ps earlier than their budget (``ACC_PORT_HOLD_MARGIN``, read only by the flow). Data slew read up to 34% over the 320 ps limit on nets that the repair at global routing had passed, so repair aims 25% under the limit. Timing-driven placement left one crossbar net of run 018 with 150 loads on a single BUFx10, and its extracted slew missed the limit at every corner, so the repair at placement also splits nets of more than 100 loads. That limit is set in the placement repair's own session, and sign-off's constraints have none.
 
 What the repair before routing leaves is mended on the routed database by swapping cells between the R, L and SL flavours, which share outline and pins, so no wire changes. Setup moves the gates of each failing path one flavour faster where their hold slack keeps 15 ps. A pin within 5% of the 320 ps slew limit moves the cell that drives its net one flavour faster under the same guard. Hold moves the gate with the most setup slack on each short path one flavour slower while that slack stays above 20 ps, to the flow's 10 ps hold margin; where the path has no such gate, as on a register output wired straight into the next register's scan input, the launch register itself moves one flavour slower if every one of its pins keeps the 20 ps. On run 017's routed database the last rule took hold from -0.05 to +10.0 ps in the flow's view with 158 swaps, and sign-off's slack check then passed at every corner (hold +9.6 ps at FF). Sizing a cell changes its outline, so its nets must be routed again; that step (``ECO_SIZING``) closed the two slew pins of run 017 but left corner-spacing violations between the rerouted nets and their neighbours, and is off.
 
@@ -264,7 +264,7 @@ Every macro input comes straight from a register at its pins. The macros' clock 
 
 The power grid uses the M1 and M2 rails, M5 and M6 straps over the whole core, and M8 and M9 straps that are the block's supply pins. M5 straps stand 5.4 um apart and M8 and M9 straps 20 um apart. M6 runs at 5.0 um, a quarter of the M8 pitch, because an M5-to-M8 via stack needs an M6 pad across the whole M8 strap: at a 5.4 um M6 pitch the two patterns drift against each other, pdngen dropped the stacks on 4 of the 11 VSS and 5 of the 11 VDD M8 straps without a warning, and M5 spans of 60 um in the middle of the band gave 4.98% of drop on VSS (run 010). The floorplan stage now stops on any via that pdngen drops. M8 straps are 0.576 um wide, under the 640 nm that M6 may measure across, since each stack's M6 pad is as tall as the M8 strap over it (the 1.6 um straps of run 014 left 148 M6.W.2 markers). Signals route on M2 to M7. The core clock enters at the middle of the south edge, runs a trunk to the centre of the band and an H-tree to the clock gates, with a target of 350 ps insertion and 80 ps skew, the root gates included.
 
-``flow/clock_tree.tcl`` builds the trunk and the H-tree itself. One buffer sits at the clock pin and one at the middle of the sinks' extent, and five levels below it halve the core in x and y by turns, down to 32 taps, each buffer at the middle of its half so that every tap is the same wire length from the root. The fourth cut has no buffers of its own, so the third level drives four taps. The trunk and H-tree nets are routed at double spacing. Each tap feeds the clock gates in its region and cluster buffers for its ungated registers, so gated and ungated registers see the same number of levels above their branch, and a tap with more than 16 loads gets more buffers beside its own. The tree builder then makes only the branches below the gates and the cluster buffers. Two levels of its buffers serve up to 86 registers, so a gate with more registers is split into clones of the same cell, clock, enable and test pin, each taking one group of its registers by location, and the ungated registers are grouped the same way. A gate whose registers spread over more than 60 um of half perimeter is split too, at the widest gap between them, because the builder groups a leaf by count and would leave a distant register on a long leaf net, which the router keeps on M2 and M3. Every branch is then two levels deep. The gates are the RTL's ICGx1 until the tree is built, and the script sizes each one by its fanout (ICGx2 up to 17 registers, ICGx4 up to 65, ICGx5 above) in SLVT and moves it to the middle of its registers, where the tree builder would otherwise move it after the H-tree was fixed. The tree's buffers are SLVT too. The tree builder's buffers are BUFx12f at both levels. Small branches are still faster than full ones, so ``flow/after_clock_tree.tcl`` puts BUFx2 pad buffers in front of the early branches until their mean arrival is within half a buffer of the latest. The pads sit above the gates and toggle in every cycle, so their count shows in idle power. A gate's clock arrives a gate and its branch ahead of its registers, 100 to 200 ps at SS, so a gate's enable has that much less time than a register's input. No gate enable may therefore depend on the lookup decision. The tag port registers load in every cycle, and the flag-bank, bank-access and word-queue gates open for whatever the lookup words address, with the registers behind them keeping their exact load conditions.
+``flow/clock_tree.tcl`` builds the trunk and the H-tree itself. One buffer sits at the clock pin and one at the middle of the sinks' extent, and five levels below it halve the core in x and y by turns, down to 32 taps, each buffer at the middle of its half so that every tap is the same wire length from the root. The fourth cut has no buffers of its own, so the third level drives four taps. The trunk and H-tree nets are routed at double spacing. Each tap feeds the clock gates in its region and cluster buffers for its ungated registers, so gated and ungated registers see the same number of levels above their branch, and a tap with more than 16 loads gets more buffers beside its own. Those clones load the third level, so a third-level net with more than four loads gets clones of its buffer beside it as well. In run 018 the third-level net over the lanes drove seven buffers at 119 ps of slew at SS, and the lane gates below it were the latest leaves, so every other leaf was padded up to them. The tree builder then makes only the branches below the gates and the cluster buffers. Two levels of its buffers serve up to 86 registers, so a gate with more registers is split into clones of the same cell, clock, enable and test pin, each taking one group of its registers by location, and the ungated registers are grouped the same way. A gate whose registers spread over more than 60 um of half perimeter is split too, at the widest gap between them, because the builder groups a leaf by count and would leave a distant register on a long leaf net, which the router keeps on M2 and M3. Every branch is then two levels deep. The gates are the RTL's ICGx1 until the tree is built, and the script sizes each one by its fanout (ICGx2 up to 17 registers, ICGx4 up to 65, ICGx5 above) in SLVT and moves it to the middle of its registers, where the tree builder would otherwise move it after the H-tree was fixed. The tree's buffers are SLVT too. The tree builder's buffers are BUFx12f at both levels. Small branches are still faster than full ones, so ``flow/after_clock_tree.tcl`` puts BUFx2 pad buffers at the roots of the early branches until their mean arrival is within half a buffer of the latest. A gate's pads go behind it, between its output and its branch, where its enable keeps 60 ps of setup slack after them, because the gate's own clock then arrives earlier by the pads' delay. There they stop with the gate. Pads in front of a gate or a cluster buffer toggle in every cycle, and in run 018 its 1,525 pads, all in front, drew 2.5 mW of the 9.1 mW that the idle block drew. A gate's clock arrives a gate and its branch ahead of its registers, 100 to 200 ps at SS, so a gate's enable has that much less time than a register's input. No gate enable may therefore depend on the lookup decision. The tag port registers load in every cycle, and the flag-bank, bank-access and word-queue gates open for whatever the lookup words address, with the registers behind them keeping their exact load conditions.
 
 The macros' clock pins are taken off the tree for the build. Once the branches are balanced, each macro gets a buffer of its own, driven from a tap or cluster net that passes within 40 um of its clock pin. Of those nets it takes the latest whose clock still reaches the macro's pin at least 60 ps ahead of the earliest register launching into that macro, and pads in front of the buffer take up any further lead of a pad's delay or more. The build aims 20 ps over the 40 ps that the macros' hold needs, because routing took about 20 ps of the lead in run 016 (least 40.7 ps at SS at the build, 20.9 ps after routing, 7.2 at TT and -0.6 at FF), and where no net within reach is early enough the macro takes the earliest one. Hold at the macros' inputs is judged by sign-off and repaired by the flow whatever the lead, so the lead only saves hold buffers. ``make layout-checks`` requires the least lead after routing to be at least 0 ps at SS, TT and FF: below that a macro is clocked after the registers that launch into it. The buffer stands at the net's pin nearest to the macro and drives the wire to the macro itself, so the balanced leaves on that net see only its input. The scan chains visit the registers of one gate's branch together, since neighbours on different branches differ by up to 140 ps in clock arrival and each such step needs hold buffers in shift mode.
 

@@ -65,7 +65,11 @@ foreach net $events {
   }
 }
 lassign [eco_centre $terminals] x y
-set flag_group [eco_nearest_group $x $y {SDFHx1_ASAP7_75t_R 1 NOR2x1_ASAP7_75t_R 3 AO21x1_ASAP7_75t_R 1 INVx2_ASAP7_75t_R 1}]
+set flag_cells {SDFHx1_ASAP7_75t_R 1 NOR2x1_ASAP7_75t_R 3 AO21x1_ASAP7_75t_R 1 INVx2_ASAP7_75t_R 1}
+if {$read_leg} {
+  lappend flag_cells BUFx4_ASAP7_75t_R 1
+}
+set flag_group [eco_nearest_group $x $y $flag_cells]
 set flag [eco_take_spare $flag_group SDFHx1_ASAP7_75t_R]
 
 # The port that clocks a flop, up through the tree's buffers and, where
@@ -137,12 +141,18 @@ proc gate {group master name inputs} {
 
 # Clear strobe by the registers: status_clear & access_data[3]
 lassign [eco_centre [list $response]] x y
-set read_cells {NOR2x1_ASAP7_75t_R 1}
+set read_cells {NOR2x1_ASAP7_75t_R 1 BUFx4_ASAP7_75t_R 1}
 if {$read_leg} {
-  set read_cells {NOR2x1_ASAP7_75t_R 3 NAND2x1_ASAP7_75t_R 1 INVx2_ASAP7_75t_R 1}
+  set read_cells {NOR2x1_ASAP7_75t_R 3 NAND2x1_ASAP7_75t_R 1 INVx2_ASAP7_75t_R 1 BUFx4_ASAP7_75t_R 1}
 }
 set read_group [eco_nearest_group $x $y $read_cells]
-set clear [gate $read_group NOR2x1 clear [dict create A $clear_low B $data_low]]
+set clear_near [gate $read_group NOR2x1 clear_near [dict create A $clear_low B $data_low]]
+
+# The registers' group and the flag's group stand about 100 um apart. The x1
+# spares drove those wires at 583 to 659 ps of slew at SS in run 018's A1, so a
+# spare buffer drives each long net, the clear strobe here and the flag's read
+# leg below.
+set clear [gate $read_group BUFx4 clear [dict create A $clear_near]]
 
 # Next state: !rst & (event 0 | event 1 | event 2 | flag & !clear)
 set flag_low [odb::dbNet_create $block eco_a1_flag_low]
@@ -162,8 +172,9 @@ eco_move_pin [$chain_next findITerm SI] $flag_low
 
 # Read leg into the holding register of response bit 3: D | (flag & select_status & !access_write)
 if {$read_leg} {
+  set flag_far [gate $flag_group BUFx4 far [dict create A $flag_low]]
   set status_read [gate $read_group NAND2x1 status_read [dict create A $select B $write_low]]
-  set flag_read [gate $read_group NOR2x1 read [dict create A $flag_low B $status_read]]
+  set flag_read [gate $read_group NOR2x1 read [dict create A $flag_far B $status_read]]
   set response_input [[$response findITerm D] getNet]
   set response_low [gate $read_group NOR2x1 response_low [dict create A $response_input B $flag_read]]
   set response_next [gate $read_group INVx2 response [dict create A $response_low]]
