@@ -4,7 +4,9 @@
 # with its vias breaks Rect Only at every junction (3,560 violations in run 010,
 # all on these nets). The trunk and the H-tree are routed at the default width
 # with double spacing instead. The pad nets join buffers that stand side by side
-# in front of a gate, a few microns apart, and keep the default rule.
+# next to a gate, a few microns apart, and keep the default rule. The tree stage
+# makes pads without a rule since run 019; pads that took the rule of the net
+# they were inserted on, as before, lose it here.
 create_ndr -name clock_spacing -spacing {*2}
 
 set block [ord::get_db_block]
@@ -24,6 +26,6 @@ foreach net [$block getNets] {
   }
 }
 utl::info FLW 983 "clock nets: $respaced with double spacing, $cleared pad nets at the default rule"
-if {$respaced == 0 || $cleared == 0} {
+if {$respaced == 0} {
   utl::error FLW 984 "no clock net carries the clock tree's non-default rules"
 }
