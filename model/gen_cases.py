@@ -699,11 +699,25 @@ def run_dependents():
                          exact=True)
     program.wait()
 
+    # Rows of twelve words over the same twelve words. At three lanes every
+    # word comes back exactly four groups after its last update, so the rows
+    # still run at one group a cycle.
+    program.label("rows over the same words")
+    rows = region + 0x20000
+    program.fill(rows, 12, FP64, seed=0x7E)
+    program.descriptor(6, Descriptor(rows, 8, -96, 12, 65535, FP64, SUM))
+    program.checkpoint_at(96, 6, 0)
+    program.stream(6, 96, 96, 96, 4, FP64, seed=0xF3, exact=True)
+    program.wait()
+    program.measure("rows_repeat", 96, 96 + 504, rate=7.92)
+    program.stream(6, 96, 768, 192, 4, FP64, seed=0xF4, exact=True)
+    program.wait()
+
     program.flush()
     words = []
     for distance in range(1, 11):
         words += [near[distance], cold[distance]] + [column[distance] + 2048 * k for k in range(4)]
-    program.check_words(words + [near[3] + 24])
+    program.check_words(words + [near[3] + 24] + [rows + 8 * index for index in range(12)])
     return program
 
 
