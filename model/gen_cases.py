@@ -553,6 +553,14 @@ def replacement(program, region):
     # holds a word that waits for its own earlier update. The miss evicts a
     # dirty line, whose read must come before that word issues.
     step("dependents beside dirty victims", 25, Descriptor(tags[3], 8, -8, 2, 512, INT64, SUM))
+
+    # Hits on the second way of sets 96 to 222, each followed by a miss in the
+    # next set, whose group enters lookup in the cycle of the hit. The miss must
+    # take its victim from its own set's LRU bit, so the first tag stays.
+    fifth = region + 0x10000
+    step("hits beside misses", 26, Descriptor(tags[2] + 96 * 64, fifth - tags[2] + 64, 2 * (tags[2] - fifth), 2,
+                                              64, INT64, SUM))
+    step("first tag after the misses", 27, Descriptor(tags[0] + 96 * 64, 64, 0, 128, 1, INT64, SUM))
     flush()
     program.check_touched()
 
