@@ -91,4 +91,5 @@ The project needs the installed `signoff` command (the block's sign-off), OpenRO
 - `doc/design_review.rst`: the review findings and what covers each
 - `doc/spare_cells.rst`: the spare groups and where revision A1 uses them (generated)
 - `doc/models.rst`: the Murphi models, their sizes and what they found
+- `doc/mutants.rst`: the mutants that the bench does not catch, and why no port shows them
 - `runs/`: the run table and a record of each run that decided something
