@@ -187,3 +187,12 @@ One row for each run that decided something. Timing is at the slow corner (SS, 0
      - 0
      - 67,672 after the first pass, 0 after the tenth; sign-off: routing, DRC and LVS pass
      - 19,858 um2 of cells, 57.3% utilisation; insertion 351.5 ps, skew 61.8 ps at SS; static IR drop 2.49%; data slew over on one 150-load net
+   * - 019
+     - from placement with a fanout limit of 100 loads at the placement repair, clones of crowded third-level H-tree buffers and balance pads behind clock gates; global routing, then detailed routing (not finished in the session)
+     - 3
+     - +0.0414 at global routing (flow view)
+     - 0
+     - +0.0097 at global routing (flow view)
+     - 0
+     - 67,143 after the first pass, 27 after the tenth
+     - 57% utilisation at global routing; balance target 377.2 ps (run 018: 386.4), 1,218 pads, 910 behind clock gates

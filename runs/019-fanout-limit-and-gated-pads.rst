@@ -1,0 +1,79 @@
+Run 019: fanout limit at placement, third-level clock clones, balance pads behind clock gates
+=============================================================================================
+
+This run takes run 017's RTL (``1a8ef6c``, synthesis and floorplan reused, since their inputs were unchanged) from placement to the final database with the flow of ``430a08e``, on eight threads up to global routing and eleven in detailed routing. It was started to close the three misses that run 018 left: data slew on one 150-load net, clock insertion 1.5 ps over 350 ps at SS, and idle standard-cell power at 16.3% of full load.
+
+Diagnosis on run 018
+--------------------
+
+- Data slew. The 150-load crossbar net ``u_cache/u_crossbar/net19797`` already stands in the database after timing-driven global placement, driven by ``place19829`` (BUFx10). At the placement repair only three nets had more than 100 loads (150, 110 and 105), and 212 had more than 64. Neither the Liberty nor the constraints limit fanout, so no repair split it.
+- Insertion and pads. From run 018's final database and sign-off's SS parasitics, for each of the 532 leaf roots: the arrival at the root's H-tree tap ranged from 208 to 282 ps (90% below 243 ps), and the leaf below the root took 50 to 82 ps. Every root that set the balance target sat under one third-level H-tree net over the lanes, ``clock_htree_3__net23593``. That net drove four tap buffers and the three clones added beside crowded taps, and had 118.9 ps of slew at its far taps against 25 to 75 ps on the other tree nets on those paths; from its buffer's input to the taps' inputs took 62.5 ps against 35.0 ps on the next third-level net. The re-balance pads every other root up to the latest, so this one net set the insertion delay and most of the 1,525 pads.
+
+  .. code-block:: text
+
+      g_lane[0].u_lane/delayed_gate/u_gate  ICGx4  in-arr 281.0 slew  61.5  net clock_htree_5__net23595  fanout 12
+      clock_htree_5_23627                   BUFx16f in-arr 230.4 slew 118.9  net clock_htree_3__net23593  fanout 7
+      clock_htree_3_23625                   BUFx16f in-arr 167.9 slew  25.5  net clock_htree_2__net23592  fanout 3
+      ...
+      u_cache/u_crossbar/g_bank[13].u_data_gate/u_gate (another branch)
+      clock_htree_5_23631                   BUFx16f in-arr 202.5 slew  40.9  net clock_htree_3__net23598  fanout 6
+
+- Idle power. Of the idle run's 9.1 mW of standard-cell power (TT, per instance from the sign-off power run's table), the 1,525 BUFx2 balance pads drew 2.5 mW, the same as at full load: every pad stood in front of its root, so every pad toggled in every cycle. Leakage of all standard cells was 0.7 mW, so flavour swaps could not close the gap. The gates' enables had 229 to 860 ps of setup slack at SS on the latest roots.
+
+What changed
+------------
+
+- ``flow/before_resize.tcl`` (``9c4f783``): the placement repair splits nets of more than 100 loads, a limit set in that stage's session only. It found 3 fanout violations and inserted 199 buffers in 90 nets in all (slew included).
+- ``flow/clock_tree.tcl`` (``1aeda13``): a third-level H-tree net with more than four loads gets clones of its buffer beside it, fed from the same net, each driving a group of its loads by location (8 clones).
+- ``flow/clock_pads.tcl``, shared by the clock tree and global routing stages: a gate's pads go behind it, between its output and its leaf tree, where its enable keeps 60 ps of setup slack after the pads' delay, and in front of it otherwise. Cluster buffers over ungated registers keep their pads in front.
+- ``flow/before_global_route.tcl`` (``430a08e``): the tree stage now makes pad nets without a rule, so the hook stops the stage only when no tree net carries the double-spacing rule. The first global routing of this run stopped there (FLW-0984) before routing anything.
+
+Placement to global routing
+---------------------------
+
+Placement took 23 minutes; the sign-off view of the placed database read setup +0.2 ps at SS. The clock tree stage split 90 gates into 326, added 17 buffers beside crowded taps and 8 beside crowded third-level buffers, and placed 795 pads at 529 leaf roots against a target of 335.8 ps, 563 of them behind gates (run 018: 1,000 at 338.8 ps, all in front). The repair after it left setup at +34.13 ps and hold at +3.57 ps in the flow's view with 6,181 hold buffers (run 018: 5,313), 17 minutes.
+
+Global routing ended without overflow (M2 46.4%, M3 41.9%, 1,544,320 um). The re-balance started from a latest leaf mean of 388.1 ps and a target of 377.2 ps (run 018: 411.6 and 386.4), added 432 pads and removed 9 (run 018: 566 and 41), and left the leaf means between 348.6 and 379.8 ps (run 018: 358.5 to 404.0). With the tree stage's, 1,218 pads stand in the tree, 910 of them behind gates. No other net got new guides (run 018: 19). The stage ended at +41.36 ps of setup and +9.74 ps of hold in the flow's view, 57% utilisation, 46.8 minutes.
+
+.. code-block:: text
+
+    [INFO FLW-1114] 8 buffers added beside crowded third-level buffers
+    [INFO FLW-0964] 795 balance buffers at 529 leaf roots, 563 of them behind clock gates
+    [INFO FLW-0967] 529 leaf roots, latest mean 388.1 ps, target 377.2 ps, typical pad 21.3 ps
+    [INFO FLW-0969] rebalanced: 432 pads added, 9 removed, 910 behind clock gates, leaf means 348.6 to 379.8 ps
+    [INFO FLW-1111] 0 other cells moved, 0 other nets rerouted, 0 changed nets without a route
+    worst slack max 41.36
+    worst slack min 9.74
+
+Detailed routing
+----------------
+
+Eleven threads, started at once from the global-routing database. Pass 0 took about an hour (run 018: 36.5 minutes), the first passes running beside a bench job on four threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Violations after it (run 018)
+   * - 0
+     - 67,143 (67,672)
+   * - 1
+     - 13,315 (13,359)
+   * - 2
+     - 10,918 (10,433)
+   * - 3
+     - 693 (603)
+   * - 4
+     - 73 (49)
+   * - 5
+     - 33 (5)
+   * - 6
+     - 31 (4)
+   * - 7
+     - 27 (2)
+   * - 8
+     - 27 (2)
+   * - 9
+     - 27 (0)
+
+Unlike run 018's, the router did not reach zero in ten passes, and it went on with further passes at the end of the session.

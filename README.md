@@ -4,6 +4,8 @@
 
 Status: not signed off. Run 018 took the block from the floorplan through detailed routing (no router violation after ten passes), the swap ECO and the final database, and the sign-off command ran on it in full, as `make signoff` runs it: 26 checks pass, setup (+23.2 ps at SS), hold (+10.0 ps at FF), clocks, routing, DRC, LVS, IR drop, power, equivalence with synthesis and with the RTL, gate-level runs and the die area goal among them. Three misses remain, each in `signoff/pending` with its cause: data slew on one 150-load crossbar net (32 pins over 320 ps at SS, worst 327.1 ps; 77 at FF, worst 363.3 ps), clock insertion at SS 1.5 ps over 350 ps, and idle standard-cell power at 16.3% of full load against 15% (both `make own-checks`). The sign-off run also failed on the pending row of run 017's hold miss, which now passes and whose row is gone. Revision A1 was built from run 018's final database by script (`make a1`): change 1 is one AO21 from a spare group, change 2 ten spare gates and the spare scan flop. A1's netlist is proved equivalent to the patched RTL's synthesis, its frozen comparison with A0 and the GDS comparison pass (nothing below V1 changed), its gate-level runs, setup and hold and the scan shift through all chains (the flag included) pass; data slew fails on the flag's long nets driven by x1 spare cells (659 ps at worst), a miss that A0 does not have, and the router's checker still finds 19 violations around change 2's nets, and A1's routing, DRC, LVS and the rest of its sign-off have not run.
 
+Run 019 (flow of `430a08e`, record `runs/019-fanout-limit-and-gated-pads.rst`) takes the same RTL from placement with the fixes for those three misses: a fanout limit of 100 loads for the placement repair, clones of the crowded third-level H-tree buffer that made the lane gates the latest leaves, and balance pads behind the clock gates where the enable's slack allows, so that they stop when the gate does. At global routing it had no overflow, setup +41.4 ps and hold +9.7 ps in the flow's view, a balance target of 377.2 ps against run 018's 386.4, and 1,218 pads (run 018: 1,525), 910 of them behind gates. Its detailed routing was at 27 violations after ten passes when this revision was written, so none of its figures after routing exists yet, and the table below is still run 018's. The A1 flag's two long nets now get a spare BUFx4 each (`da87d31`), and the bench has two more stimulus steps from an analysis of the seven surviving mutants, none of which a port can show (`doc/mutants.rst`).
+
 ![Final database, run 018](runs/018-final.png)
 
 Run 018's final database: macro wall along the north edge with the tag RAM at its west end, descriptor and checkpoint RAMs in the south-west; cells coloured by unit (lanes red, crossbar dark blue, line table green, tag unit light green, iterator orange, ingress light orange, miss handling purple, completion brown, registers and ring pink, spare groups black).
@@ -56,10 +58,10 @@ Closed: the specification (`doc/interface.rst`) with revision A1, the plan with 
 
 Open (`signoff/pending` lists each with its figure and cause):
 
-- Data slew on one crossbar net of 150 loads, built by a placement repair buffer (run 018). Neither the Liberty nor the constraints limit fanout, so no repair split it. Next: a fanout limit for the flow's repair (not for sign-off), so that the net is split before routing.
-- Clock insertion at SS: 351.5 ps against 350 (run 018). The pads re-balanced after global routing closed skew (61.8 ps) but raised insertion by 7.1 ps over run 017; the re-balance has no bound on insertion yet.
-- Idle standard-cell power: 16.3% of full load against 15% (run 018), with 1,525 balance pads against run 016's 614 (13.3%).
-- Revision A1: data slew on the flag's nets (659.3 ps at `spare_3_11/A`, 583.2 ps at the next chain flop's scan input), because change 2 drives nets from the lanes' spare group to the registers' one with x1 spare cells and no spare buffer; the next try puts spare buffers on those nets. The router's checker finds 19 violations around change 2's nets, which a second pass that routed the 18 nets in them again did not reduce; the ECO router does not see corner spacing against the held wires. A1's routing, DRC, LVS, IR, power and the rest of its sign-off have not run (they need a clean route first), nor have its views, its layout checks or `signoff run --release`. No release has been made.
+- Data slew on one crossbar net of 150 loads, built by a placement repair buffer (run 018). Neither the Liberty nor the constraints limit fanout, so no repair split it. Run 019's placement repair splits nets over 100 loads (it split this one and two others); its routed figures are not in yet.
+- Clock insertion at SS: 351.5 ps against 350 (run 018). The pads re-balanced after global routing closed skew (61.8 ps) but raised insertion by 7.1 ps over run 017; the re-balance has no bound on insertion. The latest leaves all hung from one crowded third-level H-tree net; run 019 clones its buffer, and its balance target fell by 9.2 ps at global routing.
+- Idle standard-cell power: 16.3% of full load against 15% (run 018), with 1,525 balance pads against run 016's 614 (13.3%). The pads stood in front of their gates and drew 2.5 mW of the idle 9.1 mW; run 019 puts them behind the gates where the enable allows (910 of 1,218).
+- Revision A1: data slew on the flag's nets (659.3 ps at `spare_3_11/A`, 583.2 ps at the next chain flop's scan input in run 018's A1), because change 2 drove nets from the lanes' spare group to the registers' one with x1 spare cells; the ECO script now puts a spare BUFx4 on each (`da87d31`), not yet measured by sign-off. Built again from run 018's database with those buffers, the router's checker finds 16 violations around change 2's nets (14 corner spacing, 2 minimum area on spare tie nets). Routing the nets of each violation again, with their held neighbours released (run 018) or alone with keep-outs at the violations (a trial this session; every keep-out touched a pin or kept shape of a changed net, so none could be placed), left them all: the ECO router holds every other net as special wiring and does not keep corner spacing to it. A1's routing, DRC, LVS, IR, power and the rest of its sign-off have not run (they need a clean route first), nor have its views, its layout checks or `signoff run --release`. No release has been made.
 - The ECO router holds every other net as special wiring and does not see corner spacing against it; the ECO now runs the router's checker after each pass and routes the nets of any violation again once (`b2c98d9`). The sizing step after the swaps stays off until its rerouted nets pass sign-off's routing check (run 017: 30 violations).
 - Noted and left: `m_axi_rvalid`, `m_axi_bvalid` and `ring_in_valid` pass through a gate or a clock gate's enable before their first flop, where the specification asks for registered inputs.
 - Detailed routing takes about 3 hours on eleven threads and 40 GB, so a full run from the floorplan takes most of a working session, and nothing heavy runs beside its first two passes.
