@@ -48,7 +48,7 @@ Global routing ended without overflow (M2 46.4%, M3 41.9%, 1,544,320 um). The re
 Detailed routing
 ----------------
 
-Eleven threads, started at once from the global-routing database. Pass 0 took about an hour (run 018: 36.5 minutes), the first passes running beside a bench job on four threads.
+Eleven passes, 3 hours 46 minutes of routing on eleven threads (3 hours 51 minutes for the stage), peak 40.0 GB, started at once from the global-routing database. Pass 0 took about an hour (run 018: 36.5 minutes), the first passes running beside a bench job on four threads. 1,275,751 um of wire (M2 267,614, M3 423,383, M4 279,721, M5 142,583, M6 136,029, M7 26,419) and 1,757,915 vias.
 
 .. list-table::
    :header-rows: 1
@@ -75,5 +75,89 @@ Eleven threads, started at once from the global-routing database. Pass 0 took ab
      - 27 (2)
    * - 9
      - 27 (0)
+   * - 10
+     - 0 (run 018 stopped after pass 9)
 
-Unlike run 018's, the router did not reach zero in ten passes, and it went on with further passes at the end of the session.
+Unlike run 018's, the router went on at 27 violations for three passes before it cleared them in an eleventh pass of 9.6 minutes.
+
+ECO and final database
+----------------------
+
+With the routed wires extracted, the flow's view read setup +21.95 ps and hold -11.14 ps before any swap, on scan-input paths that it times with ``scan_en`` free (run 018: +2.11 ps). The slew pass swapped 6 drivers and left 38 pins over 304 ps on 2 drivers that were already SL. The hold passes swapped 147 cells and left 5 endpoints under the 10 ps margin with no swap possible, the worst at -9.17 ps on ``u_miss/g_buffer[1].line_register[17]`` SI. ECO and final database together took 15 minutes.
+
+Checks on the final database
+----------------------------
+
+These ran at once on the final database: ``signoff run signoff/acc_engine.toml --only slack,electrical -j 6`` (17 minutes), ``make layout-checks`` and ``make idle-power``. The rest of the sign-off command has not run on run 019.
+
+.. code-block:: text
+
+    PASS  slack        36 of 36 items passed, 516 s
+    OPEN  electrical   9 of 13 items passed, 515 s
+            fail slew/func/SS: 7 pins over; worst u_cache/u_crossbar/_11354_/A1 0.3229 ns (at most 0.32), u_cache/u_crossbar/_11322_/A1 0.3228 ns
+            fail slew/func/FF: 3 pins over; worst u_iterator/u_word_queue/place22798/A 0.3216 ns (at most 0.32), u_iterator/u_word_queue/place22799/A 0.3213 ns
+            (TT passes, worst 314.9 ps; the same in mode shift)
+    figures: period_ns=1.142 setup_slack_ns=0.021947 hold_slack_ns=0.008803
+
+    SLVT share of cells (%)                  18.495 <= 35                        PASS
+    flops behind clock gates (%)             95.122 >= 90                        PASS
+    spare area (% of other cells)             2.391 >= 2                         PASS
+    farthest cell from a spare (um)          16.118 <= 20                        PASS
+    core_clk insertion SS (ps)              335.151 <= 350                       PASS
+    core_clk skew SS (ps)                    58.384 <= 80                        PASS
+    macro clock lead, least SS (ps)          34.648 >= 0                         PASS
+    core_clk insertion TT (ps)              275.745 <= 350                       PASS
+    core_clk skew TT (ps)                    51.094 <= 80                        PASS
+    macro clock lead, least TT (ps)          23.748 >= 0                         PASS
+    core_clk insertion FF (ps)              248.529 <= 350                       PASS
+    core_clk skew FF (ps)                    52.420 <= 80                        PASS
+    macro clock lead, least FF (ps)          13.349 >= 0                         PASS
+
+Sign-off's hold at FF is +8.8 ps in both modes, so the flow view's scan-input paths pass there. The 150-load net is gone: the slew misses fell from 32 pins at SS (worst 327.1 ps), 44 at TT and 77 at FF to 7 at SS (worst 322.9 ps, crossbar inputs), none at TT and 3 at FF (321.6 ps, word queue buffers), each within 3 ps of the limit, on nets whose drivers the ECO could not make faster. Insertion at SS fell from 351.5 to 335.2 ps and skew from 61.8 to 58.4 ps.
+
+Idle power: ``make idle-power`` on the final database reads 13.8% of full load (7.6 mW against 55.1 mW of standard-cell power at TT), which passes (run 018: 16.3%, 9.1 against 56.0 mW).
+
+.. code-block:: text
+
+    run          power_mw   macro_mw   cells_mw  window_ns
+    full load     166.811    111.699     55.112       7432
+    idle          117.294    109.692      7.602       5709
+    idle standard-cell power is 13.8% of full load, limit 15%
+    IDLE POWER PASS
+
+Before and after
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 018
+     - Run 019
+   * - Setup at SS, sign-off
+     - +23.2 ps
+     - +21.9 ps
+   * - Hold at FF, sign-off
+     - +10.0 ps
+     - +8.8 ps
+   * - Data slew over 320 ps, SS / TT / FF
+     - 32 / 44 / 77 pins, worst 363.3 ps
+     - 7 / 0 / 3 pins, worst 322.9 ps
+   * - Insertion at SS / TT / FF
+     - 351.5 / 295.0 / 268.2 ps
+     - 335.2 / 275.7 / 248.5 ps
+   * - Skew at SS / TT / FF
+     - 61.8 / 62.0 / 65.0 ps
+     - 58.4 / 51.1 / 52.4 ps
+   * - Balance pads, behind gates
+     - 1,525, none
+     - 1,218, 910
+   * - Idle standard-cell power
+     - 16.3%
+     - 13.8%
+   * - Detailed routing
+     - 10 passes, 2 h 54 min
+     - 11 passes, 3 h 46 min
+
+Not run on run 019: the rest of the sign-off command (lock to goals, among them routing, DRC, LVS, IR drop, power, equivalence, gate-level runs), ``make scan-shift``, ``make reset-x``, ``make eco-check-test``, the views and revision A1. Data slew stays open on 10 pins within 3 ps of the limit.
+
