@@ -120,7 +120,8 @@ export DETAILED_ROUTE_THREADS = 11
 # repaired after global routing and judged by sign-off.
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
-# Sizing after the ECO's flavour swaps (mk/flow.mk, eco stage): off, because the
-# nets that it routes again broke corner spacing against their neighbours on
-# run 017's database, which the scratch router did not report
+# Sizing after the ECO's flavour swaps (mk/flow.mk, eco stage), for the slew
+# that the swaps leave on drivers already SL: off until the nets that it routes
+# again have passed sign-off's routing check (run 017 left corner-spacing
+# violations against their neighbours)
 export ECO_SIZING = 0

@@ -14,11 +14,12 @@ tech = Tech()
 lefs = [os.environ["TECH_LEF"]] + os.environ["SC_LEF"].split() + os.environ.get("ADDITIONAL_LEFS", "").split()
 for lef in lefs:
     tech.readLef(lef)
+changed = set(open(os.environ["ECO_NETS"]).read().split())
+
 design = Design(tech)
 design.readDef(os.environ["ECO_DEF"])
 block = design.getBlock()
 layers = block.getDataBase().getTech()
-changed = set(open(os.environ["ECO_NETS"]).read().split())
 rebuilt = set(open(os.environ["ECO_REBUILT"]).read().split())
 released = set(open(os.environ["ECO_RELEASED"]).read().split()) if os.path.exists(os.environ.get("ECO_RELEASED", "")) else set()
 rebuilt |= released
@@ -28,26 +29,9 @@ missing = [name for name in changed if block.findNet(name) is None]
 if missing:
     sys.exit(f"eco route: nets not in the DEF: {' '.join(missing)}")
 
-# With ECO_WINDOW (um), only the surroundings of the changed nets are kept:
-# each net's terminal box grown by that margin, on a grid of 5 um tiles. The
-# router's first pass visits the whole die, and with every held shape loaded it
-# grew past 9.5 GB for 113 nets spread over run 016's block.
 dbu = block.getDbUnitsPerMicron()
 tile = 5 * dbu
 tiles = set()
-margin = round(float(os.environ.get("ECO_WINDOW", "0")) * dbu)
-for name in sorted(changed) if margin > 0 else []:
-    net = block.findNet(name)
-    terminals = [iterm.getInst().getBBox() for iterm in net.getITerms()] + [bterm.getBBox() for bterm in net.getBTerms()]
-    if not terminals:
-        continue
-    x_min = min(box.xMin() for box in terminals) - margin
-    y_min = min(box.yMin() for box in terminals) - margin
-    x_max = max(box.xMax() for box in terminals) + margin
-    y_max = max(box.yMax() for box in terminals) + margin
-    for column in range(x_min // tile, x_max // tile + 1):
-        for row in range(y_min // tile, y_max // tile + 1):
-            tiles.add((column, row))
 
 
 def tiles_of(rect):
@@ -197,11 +181,44 @@ for name in sorted(changed):
         for item in list(remaining):
             if lowest(item) <= level("M1") or any(on_pin(item, pin) for pin in own):
                 continue
-            if sum(1 for other in remaining if other is not item and joined(item, other)) <= 1:
+            # A patch is the minimum area of the via under it, so it goes
+            # only with that via, and it is no branch of its own
+            if item["kind"] == "patch":
+                dead = not any(other is not item and joined(item, other) for other in remaining)
+            else:
+                dead = sum(1 for other in remaining
+                           if other is not item and other["kind"] != "patch" and joined(item, other)) <= 1
+            if dead:
                 remaining.remove(item)
                 pruned = True
     kept[name].extend(remaining)
     print(f"eco route: {name} keeps {len(remaining)} of {len(items)} shapes and gives {len(moved)} pin vias away")
+
+# With ECO_WINDOW (um), only the surroundings of the changed nets are kept:
+# the box of the terminals that each net's router must reach, grown by that
+# margin, on a grid of 5 um tiles. A net that keeps its whole wire needs only
+# its new pins, since its new wire joins the old one nearby; the reset net of
+# the A1 flag spans the die. The router's first pass visits every tile, and
+# with every held shape loaded it grew past 9.5 GB for 113 nets spread over
+# run 016's block.
+margin = round(float(os.environ.get("ECO_WINDOW", "0")) * dbu)
+for name in sorted(changed) if margin > 0 else []:
+    net = block.findNet(name)
+    terminals = [bterm.getBBox() for bterm in net.getBTerms()]
+    for iterm in net.getITerms():
+        key = (iterm.getInst().getName(), iterm.getMTerm().getName())
+        if name in whole and any(on_pin(item, pins[key]) for item in kept[name]):
+            continue
+        terminals.append(iterm.getInst().getBBox())
+    if not terminals:
+        continue
+    x_min = min(box.xMin() for box in terminals) - margin
+    y_min = min(box.yMin() for box in terminals) - margin
+    x_max = max(box.xMax() for box in terminals) + margin
+    y_max = max(box.yMax() for box in terminals) + margin
+    for column in range(x_min // tile, x_max // tile + 1):
+        for row in range(y_min // tile, y_max // tile + 1):
+            tiles.add((column, row))
 
 # Obstacles around the pins on V1 and M2, for placing new pin vias: the held
 # wiring and the pins of every cell nearby
@@ -248,13 +265,14 @@ for net in block.getNets():
                 note_obstacle(net.getName(), box.getTechLayer().getName(), (box.xMin(), box.yMin(), box.xMax(), box.yMax()))
 
 # Every other signal net becomes special, with its routed shapes as special
-# wires, so that both routers see them as fixed metal and never rip them up.
-# Nets without wires go special too, or the routers would route them. Held
-# shapes outside the window are noted as obstacles for the pin vias but left
-# out of the session.
+# wires, so that neither router takes it up. Nets without wires go special too,
+# or the routers would route them. Held shapes outside the window are noted as
+# obstacles for the pin vias but left out of the session. The shapes of each
+# net in the window are kept for the step before detailed routing.
 held = 0
 shapes = 0
 outside = 0
+held_items = {}
 for net in block.getNets():
     if net.isSpecial() or net.getName() in changed:
         continue
@@ -264,7 +282,8 @@ for net in block.getNets():
     if wire is None:
         continue
     swire = odb.dbSWire_create(net, "ROUTED")
-    for item in wire_items(wire):
+    items = wire_items(wire)
+    for item in items:
         for layer, rect in item["boxes"]:
             note_obstacle(net.getName(), layer, rect)
         if not any(in_window(rect) for _, rect in item["boxes"]):
@@ -276,6 +295,8 @@ for net in block.getNets():
             layer, rect = item["boxes"][0]
             odb.dbSBox_create(swire, layers.findLayer(layer), *rect, "NONE")
         shapes += 1
+    if len(items) > 0 and any(in_window(rect) for item in items for _, rect in item["boxes"]):
+        held_items[net.getName()] = items
     odb.dbWire_destroy(wire)
 print(f"eco route: {held} nets held as special wiring, {shapes} shapes, {outside} outside the window, "
       f"{time.time() - started:.0f} s")
@@ -490,12 +511,85 @@ design.evalTclString(f"set_routing_layers -signal {route_layers}")
 design.evalTclString(f"set_global_routing_layer_adjustment {route_layers} 0.25")
 route_start = time.time()
 design.evalTclString("global_route -allow_congestion -verbose")
+
+# Held nets within 1 um of a changed net's guides go back to ordinary wiring,
+# typed FIXED. The detailed router then never rips them up and runs every pass
+# in its incremental mode, while its checker applies every rule to them. Against
+# special wiring it kept no corner spacing (14 marks in run 018's A1). Typed
+# ROUTED without guides, they were taken up and left 264 violations.
+reach = dbu
+near = {}
+for name in changed:
+    for guide in block.findNet(name).getGuides():
+        box = guide.getBox()
+        grown = (box.xMin() - reach, box.yMin() - reach, box.xMax() + reach, box.yMax() + reach)
+        for key in tiles_of(grown):
+            near.setdefault(key, []).append(grown)
+
+
+def near_guides(rect):
+    return any(touches(rect, box) for key in tiles_of(rect) for box in near.get(key, []))
+
+
+ordinary = []
+for name, items in held_items.items():
+    if not any(near_guides(rect) for item in items for _, rect in item["boxes"]):
+        continue
+    net = block.findNet(name)
+    for swire in list(net.getSWires()):
+        odb.dbSWire_destroy(swire)
+    net.clearSpecial()
+    encoder = odb.dbWireEncoder()
+    encoder.begin(odb.dbWire_create(net))
+    for item in items:
+        if item["kind"] == "via":
+            encoder.newPath(item["via"].getBottomLayer(), "FIXED")
+            encoder.addPoint(item["x"], item["y"])
+            if isinstance(item["via"], odb.dbTechVia):
+                encoder.addTechVia(item["via"])
+            else:
+                encoder.addVia(item["via"])
+            continue
+        layer_name, (x_min, y_min, x_max, y_max) = item["boxes"][0]
+        layer = layers.findLayer(layer_name)
+        width = layer.getWidth()
+        encoder.newPath(layer, "FIXED")
+        if y_max - y_min == width and x_max - x_min >= width:
+            encoder.addPoint(x_min, (y_min + y_max) // 2, 0)
+            encoder.addPoint(x_max, (y_min + y_max) // 2, 0)
+        elif x_max - x_min == width and y_max - y_min >= width:
+            encoder.addPoint((x_min + x_max) // 2, y_min, 0)
+            encoder.addPoint((x_min + x_max) // 2, y_max, 0)
+        else:
+            x, y = (x_min + x_max) // 2, (y_min + y_max) // 2
+            encoder.addPoint(x, y)
+            encoder.addRect(x_min - x, y_min - y, x_max - x, y_max - y)
+    encoder.end()
+    ordinary.append(name)
+print(f"eco route: {len(ordinary)} held nets within {reach / dbu:.1f} um of the changed nets' guides typed FIXED, "
+      f"{time.time() - started:.0f} s")
 drc = os.environ["ECO_WIRES"] + ".drc"
 iterations = os.environ.get("ECO_ITERATIONS", "10")
 design.evalTclString(f"detailed_route -output_drc {drc} -droute_end_iter {iterations} -verbose 1")
 route_seconds = time.time() - route_start
 peak = resource.getrusage(resource.RUSAGE_SELF).ru_maxrss / 1024 / 1024
 print(f"eco route: routing took {route_seconds:.1f} s, session peak {peak:.2f} GB")
+
+# A held net that the router changed after all is handed back like one in a
+# violation
+def same_metal(first, second):
+    return all(covered(rect, [other for other_layer, other in second if other_layer == layer]) for layer, rect in first)
+
+
+moved_held = []
+for name in ordinary:
+    wire = block.findNet(name).getWire()
+    before = [box for item in held_items[name] for box in item["boxes"]]
+    after = [box for item in wire_items(wire) for box in item["boxes"]] if wire is not None else []
+    if not (same_metal(before, after) and same_metal(after, before)):
+        moved_held.append(name)
+if moved_held:
+    print(f"eco route: the router changed held nets: {' '.join(moved_held)}")
 
 # A violation against a held net that the router could not clear: the held net
 # is handed back to the ECO session, which routes it again with the others. A
@@ -520,8 +614,9 @@ for line in open(drc) if os.path.exists(drc) else []:
         for name, item in movable:
             if name in sources and any(layer == match.group(5) and touches(rect, near) for layer, rect in item["boxes"]):
                 give_way.add((item["x"], item["y"]))
+release.update(moved_held)
 print(f"eco route: {violations} violations, {len(release)} held nets in them, {len(give_way)} kept vias under them")
-if violations:
+if violations or moved_held:
     with open(os.environ["ECO_WIRES"] + ".release", "w") as out:
         out.write("\n".join(sorted(release)) + "\n")
     with open(os.environ["ECO_WIRES"] + ".give_way", "w") as out:

@@ -64,7 +64,7 @@ file mkdir $results/eco_size
 close [open $results/eco_size/eco_cells.txt w]
 if {[llength [find_timing_paths -path_delay max -slack_max 0]] == 0 && [dict size [slew_drivers]] == 0} {
   utl::info FLW 1061 "eco size: setup and slew met, no cell is sized"
-  return
+  exit 0
 }
 
 # Sizing is done here, one cell at a time, and not by repair_timing: the
@@ -223,6 +223,10 @@ utl::info FLW 1062 [format "eco size: %d cells sized in %d trials, %d s, %d endp
 # output at least where it was or above the margin, and hold above the
 # margin (or where it was). In run 017 two pins stood 0.6 and 3.5 ps over
 # 320 ps after routing, on a crossbar OR4x1 that drives 60 um to lane 0.
+# Where no candidate reaches the 5% aim, the one with the least slew is taken
+# if it stays 2% under the limit (313.6 ps): run 019's two drivers, already SL
+# buffers with 45 and 80 loads, came to 307.2 and 312.2 ps at best.
+set slew_accept [expr {0.98 * 320}]
 set slew_stuck 0
 dict for {name pins} [slew_drivers] {
   set inst [$block findInst $name]
@@ -240,7 +244,13 @@ dict for {name pins} [slew_drivers] {
   }
   set setup_before [get_property $output slack_max]
   set hold_before [get_property $output slack_min]
+  set worst_before 0
+  foreach pin $pins {
+    set worst_before [expr {max($worst_before, [get_property $pin slew_max])}]
+  }
   set chosen ""
+  set fallback ""
+  set fallback_worst $slew_accept
   foreach candidate [size_candidates $inst] {
     $inst swapMaster $candidate
     incr trials
@@ -251,11 +261,22 @@ dict for {name pins} [slew_drivers] {
     set setup_after [get_property $output slack_max]
     set hold_after [get_property $output slack_min]
     $inst swapMaster $original
-    if {$worst < $slew_limit && ($setup_after >= $margin || $setup_after >= $setup_before)
-        && ($hold_after >= $hold_margin || $hold_after >= $hold_before)} {
+    puts [format "eco size: %s as %s, slew %.1f ps (%.1f before)" $name [$candidate getName] $worst $worst_before]
+    if {($setup_after < $margin && $setup_after < $setup_before)
+        || ($hold_after < $hold_margin && $hold_after < $hold_before)} {
+      continue
+    }
+    if {$worst < $slew_limit} {
       set chosen $candidate
       break
     }
+    if {$worst < $fallback_worst} {
+      set fallback $candidate
+      set fallback_worst $worst
+    }
+  }
+  if {$chosen eq ""} {
+    set chosen $fallback
   }
   if {$chosen eq ""} {
     incr slew_stuck

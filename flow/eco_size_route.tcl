@@ -27,7 +27,7 @@ if {[llength $changes] == 0} {
   if {$output ne $input} {
     file copy -force $results/$input $results/$output
   }
-  return
+  exit 0
 }
 foreach line $changes {
   lassign [split $line " "] name master_name x y orient
@@ -60,10 +60,6 @@ foreach name $::eco_changed_nets {
   $net clearGuides
 }
 
-# The router sees a window of 15 um around each net's terminals (eco_route.py)
-if {![info exists ::env(ECO_WINDOW)]} {
-  set ::env(ECO_WINDOW) 15
-}
 eco_route_changed $results/eco_size
 global_connect
 

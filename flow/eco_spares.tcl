@@ -189,6 +189,11 @@ proc eco_route_pass {work_dir} {
   set ::env(ECO_WIRES) $wires
   set ::env(ECO_GIVE_WAY) $work_dir/eco_give_way.txt
   set ::env(ECO_RELEASED) $work_dir/eco_released.txt
+
+  # The router sees a window of 15 um around each net's terminals
+  if {![info exists ::env(ECO_WINDOW)]} {
+    set ::env(ECO_WINDOW) 15
+  }
   file delete -force $work_dir/eco_give_way.txt $work_dir/eco_released.txt
   write_def $work_dir/eco_patched.def
 

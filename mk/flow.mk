@@ -111,9 +111,6 @@ route: grt
 # ECO_SIZING = 1 in flow/config.mk, then sizing for what the swaps leave of
 # setup and slew, with only the sized cells' nets routed again (eco_size_route.tcl,
 # the router in a scratch session that holds every other wire); then fill.
-# Sizing is off: on run 017 it closed slew, and sign-off's routing check then
-# found 30 corner-spacing and minimum-area violations between the rerouted nets
-# and held ones, which the scratch router had not reported.
 ECO_SIZE := $(shell sed -n 's/^export ECO_SIZING = //p' flow/config.mk)
 eco: route
 	$(call stage_run,eco,$(ECO_FILES),$(ECO_SETTINGS),$(FLOW_STAMPS)/route,\
