@@ -512,28 +512,38 @@ design.evalTclString(f"set_global_routing_layer_adjustment {route_layers} 0.25")
 route_start = time.time()
 design.evalTclString("global_route -allow_congestion -verbose")
 
-# Held nets within 1 um of a changed net's guides go back to ordinary wiring,
-# typed FIXED. The detailed router then never rips them up and runs every pass
-# in its incremental mode, while its checker applies every rule to them. Against
-# special wiring it kept no corner spacing (14 marks in run 018's A1). Typed
+drc = os.environ["ECO_WIRES"] + ".drc"
+iterations = os.environ.get("ECO_ITERATIONS", "10")
+design.evalTclString(f"detailed_route -output_drc {drc} -droute_end_iter {iterations} -verbose 1")
+first_seconds = time.time() - route_start
+
+# The router keeps no corner spacing to special wiring (14 marks in run 018's
+# A1). So the held nets within 0.2 um of the new wires on the same layer go
+# back to ordinary wiring, typed FIXED, and the router runs again. It never rips
+# up or writes back a FIXED net and keeps the new wires as they are in its
+# first three passes, while its checker applies every rule between them; the
+# passes after those mend the marks by moving the new wires only. Typed FIXED
+# within 1 um of the changed nets' guides before the first run, the held nets
+# made each of its passes over the die take 35 minutes for change 2; typed
 # ROUTED without guides, they were taken up and left 264 violations.
-reach = dbu
+reach = dbu // 5
 near = {}
 for name in changed:
-    for guide in block.findNet(name).getGuides():
-        box = guide.getBox()
-        grown = (box.xMin() - reach, box.yMin() - reach, box.xMax() + reach, box.yMax() + reach)
-        for key in tiles_of(grown):
-            near.setdefault(key, []).append(grown)
+    wire = block.findNet(name).getWire()
+    for item in wire_items(wire) if wire is not None else []:
+        for layer, box in item["boxes"]:
+            grown = (box[0] - reach, box[1] - reach, box[2] + reach, box[3] + reach)
+            for key in tiles_of(grown):
+                near.setdefault((layer,) + key, []).append(grown)
 
 
-def near_guides(rect):
-    return any(touches(rect, box) for key in tiles_of(rect) for box in near.get(key, []))
+def near_wires(layer, rect):
+    return any(touches(rect, box) for key in tiles_of(rect) for box in near.get((layer,) + key, []))
 
 
 ordinary = []
 for name, items in held_items.items():
-    if not any(near_guides(rect) for item in items for _, rect in item["boxes"]):
+    if not any(near_wires(layer, rect) for item in items for layer, rect in item["boxes"]):
         continue
     net = block.findNet(name)
     for swire in list(net.getSWires()):
@@ -566,30 +576,13 @@ for name, items in held_items.items():
             encoder.addRect(x_min - x, y_min - y, x_max - x, y_max - y)
     encoder.end()
     ordinary.append(name)
-print(f"eco route: {len(ordinary)} held nets within {reach / dbu:.1f} um of the changed nets' guides typed FIXED, "
-      f"{time.time() - started:.0f} s")
-drc = os.environ["ECO_WIRES"] + ".drc"
-iterations = os.environ.get("ECO_ITERATIONS", "10")
-design.evalTclString(f"detailed_route -output_drc {drc} -droute_end_iter {iterations} -verbose 1")
+print(f"eco route: first run {first_seconds:.1f} s; {len(ordinary)} held nets within {reach / dbu:.1f} um "
+      f"of the new wires on their layers typed FIXED, {time.time() - started:.0f} s")
+if ordinary:
+    design.evalTclString(f"detailed_route -output_drc {drc} -droute_end_iter {iterations} -verbose 1")
 route_seconds = time.time() - route_start
 peak = resource.getrusage(resource.RUSAGE_SELF).ru_maxrss / 1024 / 1024
 print(f"eco route: routing took {route_seconds:.1f} s, session peak {peak:.2f} GB")
-
-# A held net that the router changed after all is handed back like one in a
-# violation
-def same_metal(first, second):
-    return all(covered(rect, [other for other_layer, other in second if other_layer == layer]) for layer, rect in first)
-
-
-moved_held = []
-for name in ordinary:
-    wire = block.findNet(name).getWire()
-    before = [box for item in held_items[name] for box in item["boxes"]]
-    after = [box for item in wire_items(wire) for box in item["boxes"]] if wire is not None else []
-    if not (same_metal(before, after) and same_metal(after, before)):
-        moved_held.append(name)
-if moved_held:
-    print(f"eco route: the router changed held nets: {' '.join(moved_held)}")
 
 # A violation against a held net that the router could not clear: the held net
 # is handed back to the ECO session, which routes it again with the others. A
@@ -614,9 +607,8 @@ for line in open(drc) if os.path.exists(drc) else []:
         for name, item in movable:
             if name in sources and any(layer == match.group(5) and touches(rect, near) for layer, rect in item["boxes"]):
                 give_way.add((item["x"], item["y"]))
-release.update(moved_held)
 print(f"eco route: {violations} violations, {len(release)} held nets in them, {len(give_way)} kept vias under them")
-if violations or moved_held:
+if violations:
     with open(os.environ["ECO_WIRES"] + ".release", "w") as out:
         out.write("\n".join(sorted(release)) + "\n")
     with open(os.environ["ECO_WIRES"] + ".give_way", "w") as out:
