@@ -487,6 +487,10 @@ for name in sorted(changed):
         boxes = sorted({(layer, rect) for item in group for layer, rect in item["boxes"] if level(layer) >= level("M2")})
         if not boxes:
             sys.exit(f"eco route: kept metal of {name} has no part on M2 or above")
+        # Only the part inside the window is offered, so that the router joins
+        # a long kept wire near the new pins (the flag's lane_overflow nets
+        # were joined more than 15 um away, outside the window)
+        boxes = [box for box in boxes if in_window(box[1])] or boxes
         term = odb.dbBTerm_create(net, f"eco_kept_{index}")
         index += 1
         term.setIoType("INOUT")
