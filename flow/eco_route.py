@@ -204,18 +204,26 @@ for name in sorted(changed):
 margin = round(float(os.environ.get("ECO_WINDOW", "0")) * dbu)
 for name in sorted(changed) if margin > 0 else []:
     net = block.findNet(name)
-    terminals = [bterm.getBBox() for bterm in net.getBTerms()]
+    terminals = [(box.xMin(), box.yMin(), box.xMax(), box.yMax()) for box in
+                 [bterm.getBBox() for bterm in net.getBTerms()]]
     for iterm in net.getITerms():
         key = (iterm.getInst().getName(), iterm.getMTerm().getName())
         if name in whole and any(on_pin(item, pins[key]) for item in kept[name]):
             continue
-        terminals.append(iterm.getInst().getBBox())
+        box = iterm.getInst().getBBox()
+        terminals.append((box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+        # A new pin of a kept wire takes the nearest shape of that wire along
+        if name in whole:
+            shapes = [rect for item in kept[name] for layer, rect in item["boxes"] if level(layer) >= level("M2")]
+            if shapes:
+                terminals.append(min(shapes, key=lambda rect: max(rect[0] - box.xMax(), box.xMin() - rect[2], 0)
+                                     + max(rect[1] - box.yMax(), box.yMin() - rect[3], 0)))
     if not terminals:
         continue
-    x_min = min(box.xMin() for box in terminals) - margin
-    y_min = min(box.yMin() for box in terminals) - margin
-    x_max = max(box.xMax() for box in terminals) + margin
-    y_max = max(box.yMax() for box in terminals) + margin
+    x_min = min(box[0] for box in terminals) - margin
+    y_min = min(box[1] for box in terminals) - margin
+    x_max = max(box[2] for box in terminals) + margin
+    y_max = max(box[3] for box in terminals) + margin
     for column in range(x_min // tile, x_max // tile + 1):
         for row in range(y_min // tile, y_max // tile + 1):
             tiles.add((column, row))
