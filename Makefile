@@ -99,7 +99,7 @@ signoff: views
 	rm -f build/signoff/*.status
 	$(SIGNOFF) run $(CONFIG) --out build/signoff/acc_engine -j 8 --record; echo $$? > build/signoff/acc_engine.status
 	$(MAKE) --no-print-directory own-checks; echo $$? > build/signoff/own.status
-	$(MAKE) --no-print-directory a1-synth a1-views; echo $$? > build/signoff/a1_build.status
+	$(MAKE) --no-print-directory a1-synth a1-views $(A1_CASES); echo $$? > build/signoff/a1_build.status
 	if [ "$$(cat build/signoff/a1_build.status)" = 0 ]; then \
 	  $(SIGNOFF) run $(A1_CONFIG) --out build/signoff/acc_engine_a1 -j 8 --record; echo $$? > build/signoff/acc_engine_a1.status; \
 	  $(MAKE) --no-print-directory a1-own-checks; echo $$? > build/signoff/a1_own.status; \

@@ -490,6 +490,13 @@ for name in sorted(changed):
     groups = {}
     for node in range(len(items)):
         groups.setdefault(find(node), []).append(items[node])
+    # A wire kept whole is one node already, though its pieces may meet only
+    # inside a cell pin, so it is one pin here and the router never joins the
+    # pieces again (lane_overflow[0] and [2] were, outside the window)
+    if name in whole:
+        old_wire = [key for key, group in groups.items() if any(item.get("source") == name for item in group)]
+        for key in old_wire[1:]:
+            groups[old_wire[0]].extend(groups.pop(key))
 
     for group in groups.values():
         boxes = sorted({(layer, rect) for item in group for layer, rect in item["boxes"] if level(layer) >= level("M2")})
@@ -634,6 +641,7 @@ for name in sorted(changed) if tiles else []:
     for item in wire_items(wire) if wire is not None else []:
         if not all(key in tiles for _, rect in item["boxes"] for key in tiles_of(rect)):
             escaped.add(name)
+            print(f"eco route: {name} leaves the window with {item['kind']} {item['boxes']}")
 if escaped:
     sys.exit(f"eco route: wires outside the window: {' '.join(sorted(escaped))}")
 
