@@ -208,13 +208,14 @@ for name in sorted(changed) if margin > 0 else []:
                  [bterm.getBBox() for bterm in net.getBTerms()]]
     for iterm in net.getITerms():
         key = (iterm.getInst().getName(), iterm.getMTerm().getName())
-        if name in whole and any(on_pin(item, pins[key]) for item in kept[name]):
+        if name in whole and any(item.get("source") == name and on_pin(item, pins[key]) for item in kept[name]):
             continue
         box = iterm.getInst().getBBox()
         terminals.append((box.xMin(), box.yMin(), box.xMax(), box.yMax()))
         # A new pin of a kept wire takes the nearest shape of that wire along
         if name in whole:
-            shapes = [rect for item in kept[name] for layer, rect in item["boxes"] if level(layer) >= level("M2")]
+            shapes = [rect for item in kept[name] if item.get("source") == name
+                      for layer, rect in item["boxes"] if level(layer) >= level("M2")]
             if shapes:
                 terminals.append(min(shapes, key=lambda rect: max(rect[0] - box.xMax(), box.xMin() - rect[2], 0)
                                      + max(rect[1] - box.yMax(), box.yMin() - rect[3], 0)))
