@@ -3,7 +3,7 @@ Integration notes for acc_engine
 
 ``acc_engine`` is delivered as one flat hard block in ASAP7, placed once for each of the NIC's two ports. It is a rectangle of 288.735 x 223.018 um with its signal pins on three edges: ingress and completion on the west, the AXI4 master on the east, and the register ring, clocks, resets and scan on the south. The supply pins are the block's M8 and M9 straps. Inside, seventeen of the twenty SRAM macros form a wall along the north edge and the other three sit in the south-west corner, and the logic fills the band below the wall. What the block does at its ports and registers is specified in *Interface of acc_engine*, and how it is built in *Implementation plan of acc_engine*.
 
-The block is not signed off yet. Measured figures in these notes come from run 016, the latest full run (the RTL of ``1130f48`` with the flow of ``07aeac9``, and ``make signoff`` at ``ca61b5a``), and each one says so. They will be replaced by the closing run's figures. Figures that come from the constraints or the specification hold for every run.
+The block is not signed off yet. The closing database is run 019 (the RTL of ``1a8ef6c`` with the flow of ``430a08e``), on which sign-off passes every check but data slew (7 pins at SS within 3 ps of 320 ps); its clock insertion is 335.2 ps and its skew 58.4 ps at SS, its static IR drop 2.49% and its power 166.8 mW on the workload run. Tables below that name run 016 come from an earlier full run and have not been measured again on run 019; their figures can differ by a few percent. Figures that come from the constraints or the specification hold for every run.
 
 Outline and views
 -----------------
@@ -437,16 +437,15 @@ Revision A1 is a metal-only respin of A0. No cell moves and nothing below V1 cha
 
 In A1 ``in_ready`` is already low in the cycle of the sixth burst's AW handshake. When a B handshake in cycle ``b`` takes the count below six, ``in_ready`` stays low up to cycle ``b + 3`` and can rise in cycle ``b + 4`` at the earliest. The change gives the host fabric's new response path slack. ``FP_OVERFLOW`` is set by any FP sum of two finite operands that rounds to an infinity and is cleared by a ``STATUS`` write with bit 3 set. Software cannot tell the revisions apart by ``ID``.
 
-The flag's flop is a spare scan flop on an existing ``core_clk`` leaf, and it joins the nearest chain. That chain is one flop longer in A1, so the polarity of its ``scan_out`` flips. Which chain it is will be known once the A1 database is built.
+The flag's flop is a spare scan flop on an existing ``core_clk`` leaf, and it joins the nearest chain. That chain is one flop longer in A1, so the polarity of its ``scan_out`` flips. In run 020 (A1 from run 019) it is chain 4, which grows from 1,152 to 1,153 flops; the flag sits between ``u_iterator/u_word_queue/entry[75]`` and ``entry[86]``.
 
 Open items
 ----------
 
 The following are open or have no figure yet.
 
-* Run 016's final database has wires that its timing ECO re-encoded, and sign-off's routing, DRC and LVS checks fail on them. The flow has been fixed but not yet signed off with the fix, so run 016's GDS is not a tape-out view.
-* Setup at SS (-44.9 ps in lane 1), hold at FF on the ``scan_in`` paths (-4.1 ps), clock insertion at SS, skew at every corner, clock slew and data slew were open in run 016.
-* No A1 view, chain length or timing model exists yet. They come from the A1 database.
+* Data slew is over 320 ps on 7 pins at SS and 3 at FF in run 019, by at most 2.9 ps, in A0 and A1 alike.
+* A1's layout (run 020) has one M3 corner-spacing mark at (38.73, 99.84) um that sign-off's DRC finds, where a new wire of the flag change meets an old one, so A1's GDS is not a tape-out view yet. A1's views (``make a1-views``) are built from it.
 * The pin-to-register distances above come from one reading of run 016's database. No check in the repository measures them.
 * The slew that the chip's tree delivers at ``core_clk`` and ``ring_clk`` has no limit derived for it. The block was timed with a BUFx4 driving each clock pin.
 * Dynamic IR drop has not been analysed.

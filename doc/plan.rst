@@ -234,7 +234,7 @@ The flow repairs timing after the clock tree and after global routing on estimat
 
 The repair after the tree and after global routing therefore works to a setup margin of 40 ps, which covers every class but a few endpoints behind the FP64 round-up bit, whose register is now split by slice, and to a hold margin of 10 ps, which covers the register paths with 3 ps to spare. Hold on core_clk inputs differs more, because a port's budget counts from the mean clock arrival while its register's own clock spreads further once routed, so the flow times those inputs 25 ps earlier than their budget (``ACC_PORT_HOLD_MARGIN``, read only by the flow). Data slew read up to 34% over the 320 ps limit on nets that the repair at global routing had passed, so repair aims 25% under the limit. Timing-driven placement left one crossbar net of run 018 with 150 loads on a single BUFx10, and its extracted slew missed the limit at every corner, so the repair at placement also splits nets of more than 100 loads. That limit is set in the placement repair's own session, and sign-off's constraints have none.
 
-What the repair before routing leaves is mended on the routed database by swapping cells between the R, L and SL flavours, which share outline and pins, so no wire changes. Setup moves the gates of each failing path one flavour faster where their hold slack keeps 15 ps. A pin within 5% of the 320 ps slew limit moves the cell that drives its net one flavour faster under the same guard. Hold moves the gate with the most setup slack on each short path one flavour slower while that slack stays above 20 ps, to the flow's 10 ps hold margin; where the path has no such gate, as on a register output wired straight into the next register's scan input, the launch register itself moves one flavour slower if every one of its pins keeps the 20 ps. On run 017's routed database the last rule took hold from -0.05 to +10.0 ps in the flow's view with 158 swaps, and sign-off's slack check then passed at every corner (hold +9.6 ps at FF). Sizing a cell changes its outline, so its nets must be routed again; that step (``ECO_SIZING``) closed the two slew pins of run 017 but left corner-spacing violations between the rerouted nets and their neighbours, and is off.
+What the repair before routing leaves is mended on the routed database by swapping cells between the R, L and SL flavours, which share outline and pins, so no wire changes. Setup moves the gates of each failing path one flavour faster where their hold slack keeps 15 ps. A pin within 5% of the 320 ps slew limit moves the cell that drives its net one flavour faster under the same guard. Hold moves the gate with the most setup slack on each short path one flavour slower while that slack stays above 20 ps, to the flow's 10 ps hold margin; where the path has no such gate, as on a register output wired straight into the next register's scan input, the launch register itself moves one flavour slower if every one of its pins keeps the 20 ps. On run 017's routed database the last rule took hold from -0.05 to +10.0 ps in the flow's view with 158 swaps, and sign-off's slack check then passed at every corner (hold +9.6 ps at FF). Sizing a cell changes its outline, so its nets must be routed again; that step (``ECO_SIZING``) closed the two slew pins of run 017 but left corner-spacing violations between the rerouted nets and their neighbours, and is off. Where no larger cell reaches the 5% aim, it takes the one with the least slew if that stays 2% under the limit. On run 019's database that would make the crossbar's BUFx6f a BUFx12 and the word queue's BUFx10 a BUFx24, for 307.2 and 312.2 ps in the flow's view, where sign-off reads 322.9 and 321.6 ps now (at the word queue's pin the flow's figure before sizing equals sign-off's). It stays off until its four rerouted nets (with 20 to 80 loads each) have passed sign-off's routing check with the held wiring described under revision A1.
 
 Floorplan
 ---------
@@ -280,6 +280,6 @@ Revision A1 makes two changes, each an RTL patch in ``eco/`` and a script on the
 
 In RTL terms the flag loads ``!rst & (event | flag & !(status_clear & access_data[3]))``, where the event is the OR of the three lanes' ``overflow`` flops, which takes 7 to 9 gates. Its read leg ``flag & select_status & !access_write`` is ORed into the D input of ``response_data[3]`` behind the response mux. A ``STATUS`` read never fails and never finishes a table access, so the leg needs no other term. The ``STATUS`` decode is kept as a net of its own in A0, so the leg takes about 4 gates and the whole change 11 to 13 gates and the scan flop.
 
-Each script finds its spare cells and nets by query, connects them, and routes only the changed nets in a scratch session read from the DEF, in which every other net is special wiring that the router cannot move. A changed net keeps the vias on its pins, so M1 and the pins' V1 cuts stay as A0 drew them, and a net that only gains loads keeps its whole wire. The scratch router does not see corner spacing against that special wiring: on run 017 both changes and the sizing step came back with corner-spacing, minimum-area and cut violations that the router had reported clean. So once the new wires are back in the database, the router's own checker runs over the changed nets' surroundings, and the nets in any violation that involves a changed net are routed again from their pin vias, once; what remains is reported and left to sign-off. On run 018 the first change came back clean, and for the second the repeat pass left as many violations as the first (19), so the method still needs the held wires in a form whose corner spacing the router keeps. A1 has its own sign-off configuration, which shares everything but the design, the files and the power run with A0's and adds a frozen comparison with A0's final database: placement, base layers, pins, outline, ports and the clock tree, with the flag flop as the one sink that A1 adds, and M1 unchanged.
+Each script finds its spare cells and nets by query, connects them, and routes only the changed nets in a scratch session read from the DEF. A changed net keeps the vias on its pins, so M1 and the pins' V1 cuts stay as A0 drew them, and a net that only gains loads keeps its whole wire. Every other net is held so that the router cannot move it. The session keeps only a window of 15 um around the terminals that the router must reach; for a net that keeps its whole wire these are its new pins, since the reset net that the flag joins spans the die. Held nets are first special wiring, and the router routes the changed nets against it. Its checker does not apply corner spacing between a new wire and special wiring, which up to run 018 left corner-spacing marks in the real database that the router had reported clean (19 in change 2 on run 018). So every held net with a shape within 0.2 um of a new wire on the same layer is then written back as ordinary wiring of type FIXED, and the router runs a second time. It never rips up a FIXED net, keeps the new wires in its first three passes and checks every rule between them, and its later passes mend any mark by moving the new wires only. Afterwards the router's checker runs over the changed nets' surroundings in the real database, and the nets of any violation that involves a changed net are routed again, once; what remains is reported and left to sign-off. Two other forms were tried on run 019's database and dropped: held nets typed FIXED from the start, which made each of the router's passes over the die take about 35 minutes for change 2, and held nets near the changed nets' guides typed ROUTED, which the router took up and left with 264 violations. A1 has its own sign-off configuration, which shares everything but the design, the files and the power run with A0's and adds a frozen comparison with A0's final database: placement, base layers, pins, outline, ports and the clock tree, with the flag flop as the one sink that A1 adds, and M1 unchanged.
 
 The two GDS files are compared layer by layer (``make gds-compare``). Every layer is flattened and XORed in 30 um tiles, and each changed layer is listed with its added and removed polygons and their area. The comparison fails when any layer that the platform's layer map does not name as V1 or a layer above it differs, which includes M1, the front-end and threshold-voltage layers, the cell boundary and any unmapped layer. It also fails when a placed cell or macro of the top cell has moved, appeared or gone, because an empty macro view would escape the XOR. Via cells of the routing are left to the XOR. The spare-cell map (``make spare-map``) lists every group with its location and contents and marks the cells that A1 used, from the list of used cells written by the A1 ECO. This list has one spare instance per line, followed by the name of the change.

@@ -188,11 +188,20 @@ One row for each run that decided something. Timing is at the slow corner (SS, 0
      - 67,672 after the first pass, 0 after the tenth; sign-off: routing, DRC and LVS pass
      - 19,858 um2 of cells, 57.3% utilisation; insertion 351.5 ps, skew 61.8 ps at SS; static IR drop 2.49%; data slew over on one 150-load net
    * - 019
-     - from placement with a fanout limit of 100 loads at the placement repair, clones of crowded third-level H-tree buffers and balance pads behind clock gates; global routing, then detailed routing (not finished in the session)
+     - from placement with a fanout limit of 100 loads at the placement repair, clones of crowded third-level H-tree buffers and balance pads behind clock gates; detailed routing to 0 violations (eleven passes, 3 h 46 min), swap ECO, final; the whole sign-off command (SIGNOFF OPEN, 27 checks pass, data slew open) and our own checks (all pass)
      - 3
-     - +0.0414 at global routing (flow view)
+     - +0.0219 at SS (sign-off, both modes); +0.0414 at global routing (flow view)
      - 0
-     - +0.0097 at global routing (flow view)
+     - +0.0088 at FF (sign-off)
      - 0
-     - 67,143 after the first pass, 27 after the tenth
-     - 57% utilisation at global routing; balance target 377.2 ps (run 018: 386.4), 1,218 pads, 910 behind clock gates
+     - 67,143 after the first pass, 0 after the eleventh; sign-off: routing, DRC and LVS pass
+     - 19,896 um2 of cells, 57.4% utilisation; insertion 335.2 ps, skew 58.4 ps at SS; static IR drop 2.49%; idle power 13.8%; data slew over on 7 pins at SS (322.9 ps) and 3 at FF
+   * - 020
+     - revision A1 from run 019's final database: both metal-only changes with the ECO router that types the neighbours of new wires FIXED; A1's sign-off and own checks
+     - 3
+     - +0.0236 at SS (sign-off, both modes)
+     - 0
+     - +0.0087 at FF (sign-off)
+     - 0
+     - 4 marks of the router's checker around change 2's nets (run 018's database: 16); sign-off: 2 routing marks, 1 DRC mark (M3 corner spacing)
+     - 1 + 13 spare cells; nothing below V1 changed; data slew as A0

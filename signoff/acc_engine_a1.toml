@@ -23,6 +23,6 @@ keep = ["placement", "base_layers", "pins", "outline", "ports", "clock_tree"]
 
 # Power on A1's workload run
 [power]
-workload = "test=workload,cases=build/a1/cases"
+workload = "test=workload,cases=cases"
 from_ns = "workload_from_ns"
 to_ns = "workload_to_ns"

@@ -2,9 +2,7 @@
 
 `acc_engine` is the typed accumulate-on-unpack engine of a 200 Gb/s NIC port. It takes 256-bit payload beats from the wire, walks a two-level strided descriptor to turn every element into a host address, and applies sum, min, max or replace on FP64, FP32, INT64 and INT32 into a 32 KiB two-way write-back cache, which fills and evicts over a 256-bit AXI4 master. Completions leave on a 64-bit port, and descriptors, checkpoints and status are reached over a register ring on its own 125 MHz clock. The block is implemented flat in ASAP7 at 875 MHz with OpenROAD-flow-scripts: 20 SRAM macros, three lanes (24 bytes per cycle) and 131,594 synthesised cells (run 017).
 
-Status: not signed off. Run 019 (flow of `430a08e`, record `runs/019-fanout-limit-and-gated-pads.rst`) took run 017's RTL from placement to the final database with fixes for the three misses that run 018 left (below): a fanout limit of 100 loads for the placement repair, clones of the crowded third-level H-tree buffer that had made the lane gates the latest leaves, and balance pads behind the clock gates where the enable's slack allows, so that they stop when the gate does (910 of 1,218 pads). Detailed routing reached no violations in eleven passes. On its final database sign-off's slack check passes (setup +21.9 ps at SS, hold +8.8 ps at FF, both modes), clock insertion is 335.2 ps at SS and skew 58.4 ps, and every other layout check passes; data slew is down to 7 pins at SS (worst 322.9 ps) and 3 at FF (321.6 ps), none at TT, still open. Idle standard-cell power is 13.8% of full load (7.6 mW against 55.1 mW), which passes. Only those checks have run on run 019; its full sign-off (routing, DRC, LVS, IR, power, equivalence and the rest), scan shift, reset and views have not, so the figures below say which run each comes from. The A1 flag's two long nets now get a spare BUFx4 each (`da87d31`), and the bench has two more stimulus steps from an analysis of the seven surviving mutants, none of which a port can show (`doc/mutants.rst`). A1 has not been built from run 019 yet.
-
-Run 018 took the block from the floorplan through detailed routing (no router violation after ten passes), the swap ECO and the final database, and the sign-off command ran on it in full, as `make signoff` runs it: 26 checks pass, setup (+23.2 ps at SS), hold (+10.0 ps at FF), clocks, routing, DRC, LVS, IR drop, power, equivalence with synthesis and with the RTL, gate-level runs and the die area goal among them. Three misses remain, each in `signoff/pending` with its cause: data slew on one 150-load crossbar net (32 pins over 320 ps at SS, worst 327.1 ps; 77 at FF, worst 363.3 ps), clock insertion at SS 1.5 ps over 350 ps, and idle standard-cell power at 16.3% of full load against 15% (both `make own-checks`). The sign-off run also failed on the pending row of run 017's hold miss, which now passes and whose row is gone. Revision A1 was built from run 018's final database by script (`make a1`): change 1 is one AO21 from a spare group, change 2 ten spare gates and the spare scan flop. A1's netlist is proved equivalent to the patched RTL's synthesis, its frozen comparison with A0 and the GDS comparison pass (nothing below V1 changed), its gate-level runs, setup and hold and the scan shift through all chains (the flag included) pass; data slew fails on the flag's long nets driven by x1 spare cells (659 ps at worst), a miss that A0 does not have, and the router's checker still finds 19 violations around change 2's nets, and A1's routing, DRC, LVS and the rest of its sign-off have not run.
+Status: not signed off. A0's closing database is run 019 (RTL `1a8ef6c`, flow `430a08e`, record `runs/019-fanout-limit-and-gated-pads.rst`). The whole sign-off command on it (`signoff run signoff/acc_engine.toml --record`, at `86fe99e`) gives SIGNOFF OPEN: 27 checks pass, among them setup (+21.9 ps at SS) and hold (+8.8 ps at FF) in both modes, clocks, routing, DRC, LVS, IR drop, power, equivalence and the gate-level runs, and one is open, data slew on 7 pins at SS (worst 322.9 ps) and 3 at FF (321.6 ps) against 320 ps, listed in `signoff/pending`. Our own checks all pass on it: clock insertion 335.2 ps and skew 58.4 ps at SS, idle standard-cell power at 13.8% of full load, the scan shift through all 17 chains and the four-state reset check. The ECOs of revision A1 were built from it with a new way of holding the unchanged wiring (run 020, `runs/020-a1-eco-routing.rst`), which brought the router's marks around change 2 from 16 to 4. Sign-off on A1 (`signoff run signoff/acc_engine_a1.toml --record` at `ca496e7`) passes 24 checks, among them equivalence with the patched RTL's synthesis, the frozen comparison with A0, setup (+23.6 ps) and hold (+8.7 ps), LVS and the gate-level runs, and it has A0's data slew and misses of its own: routing (two marks) and DRC (one mark, M3 corner spacing) around change 2's new wires, and power and IR drop, which errored on a wrong run name in A1's configuration and pass when run again with the name corrected (2.49%). Nothing below V1 changed between the A0 and A1 GDS. No release has been made.
 
 ![Final database, run 019](runs/019-final.png)
 
@@ -12,56 +10,56 @@ Run 019's final database: macro wall along the north edge with the tag RAM at it
 
 ## Targets and results
 
-Run 019 is the RTL of `1a8ef6c` (the synthesis and floorplan of run 017, reused because their inputs were unchanged) with the flow of `430a08e` from placement to the final database; its figures come from `signoff run signoff/acc_engine.toml --only slack,electrical`, `make layout-checks` and `make idle-power` on its final database at that commit. Figures marked 018 come from run 018 (flow `0a6c88b` to detailed routing, ECO and final of `e09187f`), whose final database went through the whole sign-off command with `--record` at `b2c98d9` (`runs/signoff.csv`) and `make own-checks`; those checks have not run on run 019. Figures marked 016 come from run 016 (RTL `1130f48`, flow `07aeac9`). The SRAM models are typical-only, so paths through the macros and the macros' power are estimates.
+A0's figures come from run 019: the RTL of `1a8ef6c` (the synthesis and floorplan of run 017, reused because their inputs were unchanged) with the flow of `430a08e` from placement to the final database, measured by `signoff run signoff/acc_engine.toml -j 8 --record` at `86fe99e` (`runs/signoff.csv`) and `make own-checks` at the same commit. The flow at `02562c3` and at `e1cad70`, whose ECO scripts changed, rebuilt the same final database (its DEF and netlist compare byte for byte). The SRAM models are typical-only, so paths through the macros and the macros' power are estimates.
 
-| Target | Specification | Result | Source |
+| Target | Specification | Result (run 019) | Source |
 |---|---|---|---|
-| Core clock, setup at SS | 875 MHz (1.142 ns) | +21.9 ps, passes (sign-off, both modes); +41.36 ps at global routing and +21.95 ps with extracted wires before the ECO (flow view); run 018: +23.2 ps | 019 |
-| Hold at FF | 8 ps uncertainty | +8.8 ps, passes (sign-off, both modes); run 018: +10.0 ps | 019 |
-| Clock insertion, root gates included | 350 ps | 335.2 ps at SS, 275.7 at TT, 248.5 at FF, passes (run 018: 351.5 at SS) | 019, `make layout-checks` |
-| Core skew | 80 ps | 58.4 ps at SS, 51.1 at TT, 52.4 at FF, passes (run 018: 61.8 at SS) | 019, `make layout-checks` |
-| Clock slew | 60 ps (sign-off's limit) | passes at every clock pin, both modes, SS, TT and FF | 018 |
-| Data slew | 320 ps | 7 pins over at SS (worst 322.9 ps, crossbar inputs), none at TT (worst 314.9), 3 at FF (321.6, word-queue buffers), open; run 018: 32, 44 and 77 pins on one 150-load net | 019 |
-| Hit throughput | 8 bytes per lane and cycle, 3 or 4 lanes | 8.000 (65,280 bytes in 2,720 cycles, 3 lanes; sign-off goal) | 018 |
-| Cells | 50,000 planned, 150,000 at most synthesised | 131,594 synthesised (run 017's synthesis, reused); 145,061 placed in the final database | 018 |
-| Outline | 1.3:1, 52% at RTL freeze | core 284.634 x 218.700 um (1.301), die 288.735 x 223.018 um (64,393 um2, the die area goal passes); 57.3% of the core in the final database | 018 |
-| Signal layers | M1 to M7 | M2 to M7, 1,275,751 um and 1,757,915 vias (run 018: 1,274,606 um) | 019 |
-| Static IR drop | 3% per rail | 2.49% on VSS (17.4 mV), 2.09% on VDD, passes | 018 |
-| Power | (estimate) | 167.7 mW at TT on the workload run, 111.7 mW of it the macros' Liberty figures | 018 |
-| SLVT share | 35% at most | 18.5% | 019, `make layout-checks` |
-| Flops behind clock gates | 90% at least | 95.1% | 019, `make layout-checks` |
-| Idle standard-cell power | 15% of full load at most | 13.8% (7.6 mW against 55.1 mW at TT), passes; run 018: 16.3% with all 1,525 pads in front of the gates | 019, `make idle-power` |
-| Spares | 2% of cell area, every cell within 20 um | 2.39% of the other cells, farthest cell 16.1 um (124 groups) | 019, `make layout-checks` |
-| Macro clock lead | at least 0 ps after routing (plan) | least 34.6 / 23.7 / 13.3 ps at SS / TT / FF | 019, `make layout-checks` |
-| Scan | sixteen core chains and one ring chain | 16 x 1,152 to 1,153 core flops, 1 x 224 ring flops; shift simulation passes on every chain of the final netlist (1,249 cycles) | 018, `make scan-shift` |
-| Reset | no control output unknown after reset | passes on the RTL and on the final netlist (Icarus, four-state, 400 core cycles) | 018, `make reset-x` |
-| Function, equivalence, crossings | bench, gate-level runs, proofs | bench, coverage and mutants (7 known survivors) on the RTL; gate-level runs (24 of 24), equivalence with synthesis, comparison with the RTL (1 of 58,385 points on random runs), structure and crossings pass | 018 |
-| Routing, DRC, LVS | clean | pass (sign-off; DRC on 134 of 667 windows, as the command samples them) | 018 |
+| Core clock, setup at SS | 875 MHz (1.142 ns) | +21.9 ps, passes (both modes); +41.4 ps at global routing in the flow's view | sign-off `slack` |
+| Hold at FF | 8 ps uncertainty | +8.8 ps, passes (both modes) | sign-off `slack` |
+| Clock insertion, root gates included | 350 ps | 335.2 ps at SS, 275.7 at TT, 248.5 at FF, passes | `make layout-checks` |
+| Core skew | 80 ps | 58.4 ps at SS, 51.1 at TT, 52.4 at FF, passes (sign-off's port skew 14.0 ps) | `make layout-checks` |
+| Clock slew | 60 ps (sign-off's limit) | worst 26.9 ps at TT, passes at every clock pin, both modes, SS, TT and FF | sign-off `clocks` |
+| Data slew | 320 ps | 7 pins over at SS (worst 322.9 ps, crossbar inputs), none at TT, 3 at FF (321.6 ps, word-queue buffers), open | sign-off `electrical` |
+| Hit throughput | 8 bytes per lane and cycle, 3 or 4 lanes | 8.000 (65,280 bytes in 2,720 cycles, 3 lanes) | sign-off goal |
+| Cells | 50,000 planned, 150,000 at most synthesised | 131,574 synthesised (119,095 without buffers and ties); 145,519 placed | sign-off `size`, `placement` |
+| Outline | 1.3:1, 52% at RTL freeze | core 284.634 x 218.700 um (1.301), die 288.735 x 223.018 um (64,393 um2, the die area goal passes); 57.4% of the core | sign-off `placement` |
+| Signal layers | M1 to M7 | M2 to M7, 1,275,751 um and 1,757,915 vias; no router violation | sign-off `routing` |
+| DRC, LVS | clean | pass (DRC on 134 of 667 windows, as the command samples them; LVS traces the GDS's metal to the cells' pins, since ASAP7 has no LVS deck) | sign-off `drc`, `lvs` |
+| Static IR drop | 3% per rail | 2.49% on VSS (17.5 mV), passes | sign-off `ir` |
+| Power | (estimate) | 166.8 mW at TT on the workload run, 111.7 mW of it the macros' Liberty figures | sign-off `power` |
+| SLVT share | 35% at most | 18.5% | `make layout-checks` |
+| Flops behind clock gates | 90% at least | 95.1% | `make layout-checks` |
+| Idle standard-cell power | 15% of full load at most | 13.8% (7.6 mW against 55.1 mW at TT), passes | `make idle-power` |
+| Spares | 2% of cell area, every cell within 20 um | 2.39% of the other cells, farthest cell 16.1 um (124 groups) | `make layout-checks` |
+| Macro clock lead | at least 0 ps after routing (plan) | least 34.6 / 23.7 / 13.3 ps at SS / TT / FF | `make layout-checks` |
+| Scan | sixteen core chains and one ring chain | 16 x 1,152 to 1,153 core flops, 1 x 224 ring flops; the shift simulation passes on every chain of the final netlist | `make scan-shift` |
+| Reset | no control output unknown after reset | passes on the RTL and on the final netlist (Icarus, four-state, 400 core cycles) | `make reset-x` |
+| Function, equivalence, crossings | bench, gate-level runs, proofs | bench (16 of 16), coverage (99.5% of lines, 98.9% of branches), mutants (27 of 30, 7 known survivors in `doc/mutants.rst`), gate-level runs (24 of 24), equivalence with synthesis (18,675 registers), structure and crossings pass | sign-off |
 
-Revision A1, from run 018's final database with `make a1-layout` at `b2c98d9`:
+Revision A1 (run 020), from run 019's final database with `make a1-layout` at `ca496e7`; sign-off is `signoff run signoff/acc_engine_a1.toml -j 8 --record` on it at `ca496e7`, with power and IR drop run again with `--only power,ir` after the workload's run name was corrected in the configuration (same commit):
 
-| A1 target | Bar | Result | Source |
+| A1 target | Bar | Result (run 020) | Source |
 |---|---|---|---|
-| Spare cells per change | at most 30 | change 1 (ready at six write-backs): 1 (an AO21 in `spare_13`); change 2 (overflow flag): 11 (10 gates and the scan flop `spare_28_38`, in `spare_28` and `spare_3`) | 018, `make a1-checks` |
-| Layers below V1 | unchanged | unchanged: no polygon removed or added below V1 (M1 has 14 more polygons, all inside existing pin shapes, and its XOR is empty); every placed instance where it was; M2 to M7 and V1 to V6 changed | 018, `make gds-compare` |
-| Frozen against A0 | placement, base layers, pins, outline, ports, clock tree | passes (6 of 6) | 018, sign-off `frozen` |
-| Equivalence | A1 netlist against the patched RTL's synthesis | passes (6 of 6) | 018, sign-off `equiv` |
-| Gate-level runs | A1's twelve runs on both netlists | 24 of 24 pass | 018, sign-off `gatesim` |
-| Bench, coverage, mutants on A1's RTL | as A0 | pass (`signoff run --only lock,design,bench,coverage` and `mutants` on A1's configuration) | A1 RTL (patches as committed), this session |
-| Scan | every chain, the flag included | 17 chains, 18,666 flops (the flag in chain 4, 1,153 flops), shift passes | 018, `make scan-shift` on A1 |
-| ECO routing | clean | the router's checker finds 19 violations that involve change 2's nets after two passes (FLW-1055); sign-off's routing, DRC and LVS not run on A1 | 018 |
-| Setup, hold, slew on A1 | as A0 | setup +23.3 ps at SS and hold +3.4 ps at FF pass (sign-off `slack`); data slew fails on 37 pins at SS against A0's 32: besides A0's crossbar net, the flag's nets, worst `spare_3_11/A` at 659.3 ps, whose x1 spare drivers reach from the flag's group by the lanes to the read leg's group by the registers, and the flag's scan output into `u_iterator/u_word_queue/entry[494]` SI at 583.2 ps; a new miss of A1 | 018 |
+| Spare cells per change | at most 30 | change 1 (ready at six write-backs): 1, an AO21 in `spare_13`; change 2 (overflow flag): 13, twelve gates (two of them the BUFx4s that drive the long nets) and the scan flop `spare_28_38`, in `spare_28` and `spare_3` | `make a1-checks` |
+| Layers below V1 | unchanged | unchanged: no polygon removed or added below V1 (M1 has 16 more polygons, all inside existing pin shapes, and its XOR is empty); every placed instance where it was; M2 to M7 and V1 to V6 changed | `make gds-compare` |
+| Frozen against A0 | placement, base layers, pins, outline, ports, clock tree | passes (6 of 6) | sign-off `frozen` |
+| Equivalence | A1 netlist against the patched RTL's synthesis | passes (6 of 6) | sign-off `equiv` |
+| Function | bench, coverage, gate-level runs on A1 | bench 16 of 16, coverage, gate-level runs 24 of 24 pass | sign-off |
+| ECO routing | clean | 4 marks left by the router's checker around change 2's nets (2 corner spacing, 1 end-of-line keep-out, 1 minimum area on a spare tie net), against 16 on run 018's database; change 1 clean | flow, FLW-1055 |
+| Routing, DRC, LVS | clean | open: sign-off's routing check finds 2 marks (M3 corner spacing between `lane_overflow[2]` and `u_iterator/u_word_queue/net19457` at (38.727, 99.835) um, M3 minimum area on a kept piece of `spare_28_tie`), DRC one (M3.S.6 at the first); LVS passes | sign-off |
+| Setup, hold on A1 | as A0 | setup +23.6 ps at SS, hold +8.7 ps at FF, both modes, pass | sign-off `slack` |
+| Data slew on A1 | 320 ps | A0's 7 pins at SS (322.9 ps) and 3 at FF (321.6 ps), no new one: the flag's nets, 659 ps in run 018's A1, pass with their spare BUFx4s | sign-off `electrical` |
+| IR drop, power | 3%, estimate | 2.49% on VSS; 166.8 mW on A1's workload run | sign-off `ir`, `power` |
+| Clock, spares, scan, reset on A1 | as A0 | insertion 335.2 ps and skew 56.6 ps at SS; spares 2.39%; the shift passes on all 17 chains, the flag included; reset check on A1's netlist passes | `make a1-own-checks` |
 
 ## What is closed and what is open
 
-Closed: the specification (`doc/interface.rst`) with revision A1, the plan with the frozen outline and the repair margins derived from sign-off, the review table, the Murphi models and the bank-map enumeration, the reference model with a revision switch, the full-size RTL and its unit benches, the self-checking bench with mutants and coverage in CI and its A1 runs, constraints for `func` and `shift`, the flow to the GDS with its own hooks, detailed routing to zero violations, the swap ECO with its check, setup and hold at sign-off, clock slew, routing, DRC, LVS, IR drop, equivalence, the hand-off views with one SDC per mode, the integration notes, the A1 RTL patches, ECO scripts and sign-off configuration, the GDS comparison and the spare-cell map.
+Closed: the specification (`doc/interface.rst`) with revision A1, the plan with the frozen outline and the repair margins derived from sign-off, the review table, the Murphi models and the bank-map enumeration, the reference model with a revision switch, the full-size RTL and its unit benches, the self-checking bench with mutants and coverage in CI and its A1 runs, constraints for `func` and `shift`, the flow to the GDS with its own hooks, and on run 019 every sign-off check but data slew (setup, hold, clocks, routing, DRC, LVS, IR drop, power, equivalence, gate-level runs, crossings, the die area goal) and every own check (clock insertion and skew, SLVT share, gated flops, spares, idle power, scan shift, reset); A0's hand-off views with one SDC per mode (`make views` on run 019), the integration notes, the A1 RTL patches, ECO scripts and sign-off configuration, the GDS comparison and the spare-cell map.
 
 Open (`signoff/pending` lists each with its figure and cause):
 
-- Data slew (run 019): 7 pins at SS up to 322.9 ps and 3 at FF up to 321.6 ps, against 320 ps, on crossbar inputs and word-queue buffers whose drivers are already the fastest flavour, so the ECO's swaps cannot reach them. The 150-load net of run 018 is gone (fanout limit at placement). Resizing on the routed database would close them, but its rerouted nets met the ECO router's corner-spacing problem below.
-- Run 019 has had only the slack, electrical and layout checks and the idle power run; its full sign-off, scan shift, reset check and views are next, and then revision A1 from its final database.
-- Revision A1: data slew on the flag's nets (659.3 ps at `spare_3_11/A`, 583.2 ps at the next chain flop's scan input in run 018's A1), because change 2 drove nets from the lanes' spare group to the registers' one with x1 spare cells; the ECO script now puts a spare BUFx4 on each (`da87d31`), not yet measured by sign-off. Built again from run 018's database with those buffers, the router's checker finds 16 violations around change 2's nets (14 corner spacing, 2 minimum area on spare tie nets). Routing the nets of each violation again, with their held neighbours released (run 018) or alone with keep-outs at the violations (a trial this session; every keep-out touched a pin or kept shape of a changed net, so none could be placed), left them all: the ECO router holds every other net as special wiring and does not keep corner spacing to it. A1's routing, DRC, LVS, IR, power and the rest of its sign-off have not run (they need a clean route first), nor have its views, its layout checks or `signoff run --release`. No release has been made.
-- The ECO router holds every other net as special wiring and does not see corner spacing against it; the ECO now runs the router's checker after each pass and routes the nets of any violation again once (`b2c98d9`). The sizing step after the swaps stays off until its rerouted nets pass sign-off's routing check (run 017: 30 violations).
+- Data slew (run 019): 7 pins at SS up to 322.9 ps and 3 at FF up to 321.6 ps, against 320 ps, on crossbar inputs and word-queue buffers whose drivers are already the fastest flavour, so the ECO's swaps cannot reach them. Sizing the two drivers on the routed database (a BUFx12 and a BUFx24) would bring them to 307.2 and 312.2 ps in the flow's view (`02562c3`); it stays off (`ECO_SIZING = 0`) until its four rerouted nets pass sign-off's routing check with the ECO router's new held wiring, and applying it means signing A0 off again.
+- Revision A1 (run 020): routing and DRC around change 2's new wires. The ECO router now types the held wiring next to new wires FIXED, so that its checker keeps corner spacing to it (`e1cad70`), which took the marks from 16 (run 018's database) to 4 by the router's checker and to 2 routing marks and 1 DRC mark at sign-off. What is left lies where a new wire meets metal that a changed net keeps, which the scratch session holds as a fixed pin; routing those nets with their kept metal released is next (`runs/020-a1-eco-routing.rst`). A1's power and IR drop pass (run with `--only power,ir` after the configuration's run name was corrected); the whole A1 sign-off has not been run again with that correction. A1's views are built (`make a1-views`); `signoff run --release` has not run, since neither revision passes.
 - Noted and left: `m_axi_rvalid`, `m_axi_bvalid` and `ring_in_valid` pass through a gate or a clock gate's enable before their first flop, where the specification asks for registered inputs.
 - With three lanes the 16-entry line table holds about nine valid entries at most, so entries 10 to 15 are never taken (found while analysing the surviving mutants); left as the plan sized it.
 - Detailed routing takes about 3 to 4 hours on eleven threads and 40 GB (run 019: 3 h 46 min), so a full run from the floorplan takes most of a working session, and nothing heavy runs beside its first two passes.
