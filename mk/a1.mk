@@ -123,6 +123,6 @@ a1-checks-test:
 
 # Our own checks on A1's final database, each run even when another fails
 a1-own-checks:
-	$(MAKE) --no-print-directory -k a1-checks a1-checks-test layout-checks scan-shift reset-x-netlist \
+	$(MAKE) --no-print-directory -k a1-checks a1-checks-test layout-checks scan-shift reset-x-netlist idle-power \
 		LAYOUT_ODB=$(A1_ODB) LAYOUT_DIR=$(A1_BUILD)/own/layout SCAN_ODB=$(A1_ODB) RESET_ODB=$(A1_ODB) \
-		OWN_SIM_BUILD=$(A1_BUILD)/own/sim
+		FINAL_ODB=$(A1_ODB) POWER_CONFIG=signoff/acc_engine_a1.toml OWN_SIM_BUILD=$(A1_BUILD)/own/sim

@@ -5,6 +5,9 @@ include = ["signoff/acc_engine.limits.toml", "signoff/acc_engine.common.toml"]
 design = "eco/a1_design.json"
 patience = 4
 
+[vars]
+power_run = "workload"
+
 [files]
 synth = "build/a1/flow/results/asap7/acc_engine/base/1_synth.v"
 odb = "build/a1/flow/results/asap7/acc_engine/base/6_final.odb"
@@ -21,8 +24,8 @@ gds = "build/a1/flow/results/asap7/acc_engine/base/6_final.gds"
 start = "build/flow/results/asap7/acc_engine/base/6_final.odb"
 keep = ["placement", "base_layers", "pins", "outline", "ports", "clock_tree"]
 
-# Power on A1's workload run
+# The power run is A1's workload; -D power_run=idle measures the idle run's window instead
 [power]
-workload = "test=workload,cases=cases"
-from_ns = "workload_from_ns"
-to_ns = "workload_to_ns"
+workload = "test=$power_run,cases=cases"
+from_ns = "${power_run}_from_ns"
+to_ns = "${power_run}_to_ns"
