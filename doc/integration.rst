@@ -102,7 +102,7 @@ The pins are placed by ``flow/pins.tcl``. Completion sits at the south end of th
 Budgets, drivers and loads
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every output comes straight from a flip-flop, and every input other than a ready is registered in its first flip-flop, as the interface specification requires. The outside delays below are the specification's and stand in ``constraints/func.sdc``. The inside budget is what remains of the period after the outside delay and the setup uncertainty of 35 ps, and it must hold the port register's clock-to-output or setup and its wire. Minimum delays are 0.
+Every output comes straight from a flip-flop, and every input other than a ready, ``m_axi_rvalid``, ``m_axi_bvalid`` and ``ring_in_valid`` is registered in its first flip-flop, as the interface specification requires. The outside delays below are the specification's and stand in ``constraints/func.sdc``. The inside budget is what remains of the period after the outside delay and the setup uncertainty of 35 ps, and it must hold the port register's clock-to-output or setup and its wire. Minimum delays are 0.
 
 .. list-table:: Port budgets, functional mode
    :header-rows: 1

@@ -8,7 +8,7 @@ The block has two clocks. ``core_clk`` (875 MHz) runs the datapath, the cache an
 Ports
 -----
 
-Every output comes straight from a flip-flop, and every input other than a ready is registered in its first flip-flop before any logic. A ready input acts directly on the output register that it accepts. A transfer on a valid/ready port takes place at a rising edge of ``core_clk`` where both are high. A source holds valid and its payload until the transfer. ``in_ready`` and ``cpl_valid`` are never high while the logic behind them is in reset.
+Every output comes straight from a flip-flop. Every input other than a ready is registered in its first flip-flop before any logic, except ``m_axi_rvalid``, ``m_axi_bvalid`` and ``ring_in_valid``, which enable the clock of the registers that capture their transfers. A ready input acts directly on the output register that it accepts. A transfer on a valid/ready port takes place at a rising edge of ``core_clk`` where both are high. A source holds valid and its payload until the transfer. ``in_ready`` and ``cpl_valid`` are never high while the logic behind them is in reset.
 
 .. list-table::
    :header-rows: 1
@@ -191,8 +191,8 @@ Errors
 The following elements are dropped, and the packet's completion carries the error bit named.
 
 * Descriptor error: the first beat's descriptor is not valid (never written since the core reset, or being rewritten). The whole packet is dropped.
-* State error: a middle or last beat arrives while no packet with its checkpoint number is open, because its first beat never came or another packet's first beat came in between. The beat is dropped, and a last beat gives a completion with element count 0. Elements already applied by a packet that lost its state stay applied and are counted in no completion, unless the next packet in arrival order has the same message and checkpoint, whose count then includes them.
-* Count error: an element lies past the descriptor's outer count, the checkpoint's inner index is not below the inner count, or a beat's count exceeds the beat's capacity (then the whole beat is dropped).
+* State error: a middle or last beat arrives while no packet with its checkpoint number is open, because its first beat never came or another packet's first beat came in between. The beat is dropped, and a last beat gives a completion with element count 0. Elements already applied by a packet that lost its state stay applied and are counted in no completion, unless the next packet in arrival order has the same message and checkpoint, whose count then includes them. The carried elements bring their fill error and overflow bits. Their descriptor, state and count error bits are not carried.
+* Count error: an element lies past the descriptor's outer count, the checkpoint's inner index is not below the inner count (then every element of the packet is dropped), or a beat's count exceeds the beat's capacity (then the whole beat is dropped, and the next beat continues at the element where the dropped one would have started).
 * Fill error: the element's cache line was being filled and the fill returned an error response.
 
 Completions
@@ -221,22 +221,22 @@ Every beat with the last flag produces exactly one completion record, and a flus
      - 0
    * - 31:16
      - element count
-     - elements of the packet applied to the cache, modulo 65536
+     - elements of the packet applied to the cache, modulo 65536 (0 for a flush)
    * - 32
      - descriptor error
-     - 
+     - 0 for a flush
    * - 33
      - state error
-     - 
+     - 0 for a flush
    * - 34
      - count error
-     - 
+     - 0 for a flush
    * - 35
      - fill error
-     - 
+     - 0 for a flush
    * - 36
      - overflow
-     - an FP sum in the packet overflowed
+     - an FP sum in the packet overflowed (0 for a flush)
    * - 37
      - write-back error
      - flush only: ``STATUS.AXI_WRITE_ERROR`` is set, or a write-back that the flush waited for had an error response
@@ -247,7 +247,7 @@ Every beat with the last flag produces exactly one completion record, and a flus
 Cache and AXI4 master
 ---------------------
 
-The cache holds 512 lines of 64 bytes in 256 sets of two ways. A line's tag is address bits 47 to 14 and its set is bits 13 to 6. A miss allocates the least recently used way of the set among ways that hold no update in flight, reads the line with one burst and writes back the victim first if it is dirty.
+The cache holds 512 lines of 64 bytes in 256 sets of two ways. A line's tag is address bits 47 to 14 and its set is bits 13 to 6. A miss allocates the least recently used way of the set among ways that hold no update in flight and reads the line with one burst. A dirty victim is read out of the banks before the fill's beats are written, and the order of its AW and the fill's AR on the bus is free.
 
 .. list-table:: AXI4 requests
    :header-rows: 1
@@ -268,9 +268,9 @@ The cache holds 512 lines of 64 bytes in 256 sets of two ways. A line's tag is a
    * - ``arprot``, ``awprot``
      - 0
    * - ``arid``
-     - fill tracker, 0 to 7
+     - fill tracker, 0 to 7, one burst outstanding per ID
    * - ``awid``
-     - write-back tracker, 0 to 7
+     - write-back tracker, 0 to 7, one burst outstanding per ID
    * - ``wstrb``
      - all ones, except during a core reset drain
 
@@ -283,7 +283,7 @@ The engine keeps these ordering rules on the bus.
 * W beats follow the order of their AW requests.
 * ``in_ready`` is low while eight write-backs are outstanding (six in revision A1, below).
 
-An error response (SLVERR or DECERR) on either beat of a fill leaves the line invalid, drops the elements that waited for it and sets the fill error bit of their packets' completions. The line is never written back. An error response on a write-back sets the sticky ``AXI_WRITE_ERROR`` status bit and records the line address in ``ERROR_ADDRESS``. Every flush completion carries the write-back error bit until software clears ``AXI_WRITE_ERROR``, because the lost data may belong to a line that a later flush no longer finds dirty.
+An error response (SLVERR or DECERR) on either beat of a fill leaves the line invalid, so it is never written back. It drops the elements of that line that waited for the fill and sets the fill error bit of their packets' completions. Elements of other lines are applied, and a later element of the same line fills it again. An error response on a write-back sets the sticky ``AXI_WRITE_ERROR`` status bit and records the line address in ``ERROR_ADDRESS``. Every flush completion carries the write-back error bit until software clears ``AXI_WRITE_ERROR``, because the lost data may belong to a line that a later flush no longer finds dirty.
 
 Flush
 -----
@@ -318,7 +318,7 @@ The ring carries 64-bit words with a valid bit and no ready. A node takes a read
      - code
      - 0 read, 1 write, 2 response, 3 error
 
-The ring master keeps one request outstanding at a time. A request for this node that arrives while another is being served is answered at once with the error code. When an answer and a passing word are ready in the same cycle, the passing word goes first. A response to a write carries the written data, and an error answer carries data 0.
+The ring master keeps one request outstanding at a time. A request for this node that arrives while another is being served is answered at once with the error code. When an answer and a passing word are ready in the same cycle, the passing word goes first. An answer carries the request's tag and address and node 0. A response to a write carries the written data, and an error answer carries data 0.
 
 .. list-table:: Registers (32 bits, byte addresses)
    :header-rows: 1
@@ -408,7 +408,7 @@ Each reset input is synchronised, assertion and release alike, into every clock 
      - Effect
    * - ``core_rst_n`` alone
      - 8 ``core_clk`` cycles
-     - Clears the pipeline, invalidates the cache, clears the descriptor valid bits and the status registers, and drops packets in flight without completions. The AXI4 master drains first (below), and ``STATUS.DRAIN`` is 1 until it is done. ``in_ready`` rises at the earliest two cycles after the drain and the reset have both ended. A ring request that reaches the core during the reset or the drain is answered with the error code, except a read of ``STATUS``.
+     - Clears the pipeline, invalidates the cache, clears the descriptor valid bits and the status registers, and drops packets in flight without completions. Counting the cycle in which ``core_rst_n`` falls as cycle 0, ``in_ready`` is 0 from cycle 4 on, and ``cpl_valid`` is 0 and no new AR or AW is presented from cycle 5 on. ``AXI_WRITE_ERROR``, ``AXI_READ_ERROR`` and ``ERROR_ADDRESS`` are cleared within five ``core_clk`` cycles of ``core_rst_n`` falling and held at 0 through the reset and the drain. The AXI4 master drains first (below), and ``STATUS.DRAIN`` is 1 from the time the reset acts until the reset has ended and the drain is done. ``in_ready`` rises at the earliest two cycles after the drain and the reset have both ended. A ring request that reaches the core during the reset or the drain is answered with the error code, except a read of ``STATUS``.
    * - ``ring_rst_n`` alone
      - 4 ``ring_clk`` cycles
      - Clears the ring node and the core's end of the register handshake. A register access in progress is abandoned, and its write may or may not have taken effect. An answer that was ready less than two ``ring_clk`` cycles before the reset may still leave. The node sees the reset through two flip-flops, so ``ring_out_valid`` can still be high in the first three ``ring_clk`` cycles of a reset, with such an answer or, at power-up, any word. The core keeps running. The ring master sends nothing while ``ring_rst_n`` is low and for three ``ring_clk`` cycles after it rises.
