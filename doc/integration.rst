@@ -325,7 +325,7 @@ For the chip this means that a neighbour whose flops see the clock when the bloc
 Resets
 ------
 
-``core_rst_n`` and ``ring_rst_n`` are active low and may be asserted asynchronously. Each is synchronised, assertion and release alike, by two flip-flops in each domain that uses it, and all flops in the block has a synchronous reset. The clocks must therefore run during a reset. The behaviour of each reset is specified in *Interface of acc_engine*, section Resets, and the figures that integration needs are these.
+``core_rst_n`` and ``ring_rst_n`` are active low and may be asserted asynchronously. Each is synchronised, assertion and release alike, by two flip-flops in each domain that uses it, and every flop with a reset takes it synchronously. The clocks must therefore run during a reset. The behaviour of each reset is specified in *Interface of acc_engine*, section Resets, and the figures that integration needs are these.
 
 .. list-table::
    :header-rows: 1
@@ -341,10 +341,10 @@ Resets
      - 4 ``ring_clk`` cycles (32 ns)
      - The ring master sends nothing while ``ring_rst_n`` is low and for three ``ring_clk`` cycles after it rises. The next node can still see up to three words from ``ring_out`` in the first three ``ring_clk`` cycles of the reset, at power-up with any content.
    * - both together
-     - 4 ``ring_clk`` cycles, overlapping
-     - A cold reset, which the chip applies to the host fabric as well. The AXI4 master clears its trackers without a drain.
+     - 28 ``core_clk`` and 4 ``ring_clk`` cycles (32 ns), overlapping
+     - A cold reset. The chip must reset the host fabric with it, because the AXI4 master and its trackers are cleared without a drain from cycle 28 at the latest, counting the ``core_clk`` cycle in which the later of the two resets falls as cycle 0.
 
-At power-up the chip applies the cold reset with both clocks running. The specification requires only that the two resets overlap for 4 ``ring_clk`` cycles (32 ns, which covers the 8 core cycles) and sets no order for their release. ``in_ready`` and ``cpl_valid`` are low while the logic behind them is in reset.
+At power-up the chip applies the cold reset with both clocks running, and the two resets may be released in either order. Two resets that are low together for 20 ``core_clk`` cycles or fewer, such as a core reset that falls near the end of a ring reset, are not a cold reset. The master then drains as for a core reset alone, so the host fabric must keep running and must not be reset. An overlap of 21 to 27 ``core_clk`` cycles must be avoided, because the synchronisers leave it open whether the master drains or is cleared. ``in_ready`` and ``cpl_valid`` are low while the logic behind them is in reset.
 
 Scan
 ----

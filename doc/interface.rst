@@ -413,10 +413,12 @@ Each reset input is synchronised, assertion and release alike, into every clock 
      - 4 ``ring_clk`` cycles
      - Clears the ring node and the core's end of the register handshake. A register access in progress is abandoned, and its write may or may not have taken effect. An answer that was ready less than two ``ring_clk`` cycles before the reset may still leave. The node sees the reset through two flip-flops, so ``ring_out_valid`` can still be high in the first three ``ring_clk`` cycles of a reset, with such an answer or, at power-up, any word. The core keeps running. The ring master sends nothing while ``ring_rst_n`` is low and for three ``ring_clk`` cycles after it rises.
    * - both together
-     - 4 ``ring_clk`` cycles, overlapping
-     - A cold reset, which the chip applies to the host fabric as well. It clears the AXI4 master and its trackers without a drain.
+     - 28 ``core_clk`` and 4 ``ring_clk`` cycles, overlapping
+     - A cold reset, which the chip applies to the host fabric as well. Each reset acts as it does alone, except that the AXI4 master and its trackers are cleared without a drain. Counting the ``core_clk`` cycle in which the later of the two falls as cycle 0, the master is cleared from cycle 28 at the latest, as long as both are still low. Until then the core reset drains it as it does alone.
 
 During a drain the AXI4 master issues no new request. Every VALID that is high keeps its payload until it is accepted. Every AW already accepted gets its W beats: a beat already presented keeps its data and strobes, and the beats not yet presented are sent with ``wstrb`` 0. R and B responses are accepted and dropped until nothing is outstanding. Only then is the rest of the core released.
+
+Two resets that are low together for 20 ``core_clk`` cycles or fewer are not a cold reset. Each acts as it does alone, so the AXI4 master drains, and the chip does not reset the host fabric. An overlap of 21 to 27 ``core_clk`` cycles is not allowed, because the synchronisers leave open whether the master drains or is cleared.
 
 Revision A1
 -----------
