@@ -177,6 +177,7 @@ module acc_cache
     .create_way           (create_way),
     .fill_beat_take       (fill_beat_take),
     .fill_beat_way_index  (fill_beat_way_index),
+    .fill_beat_second     (fill_beat_second),
     .fill_beat_error      (fill_beat_error),
     .fill_ready           (fill_ready),
     .fill_request         (fill_request),

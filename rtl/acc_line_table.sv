@@ -98,13 +98,15 @@ module acc_line_table
 
   assign entry_free = entry_valid & ~entry_filling & entry_settled & ~lookup_reference;
 
-  // Fill beats find their entry by set and way
+  // Fill beats find their entry by set and way. A failed fill keeps its entry filling until its
+  // second beat, which carries the error of either beat, because the way must not be taken
+  // again while a beat of the old fill can still arrive and match the new entry.
   always_comb begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
       entry_fill[entry] = fill_beat_take & entry_valid[entry] & entry_filling[entry] &
                           (entry_line[entry][13:6] == fill_beat_way_index[8:1]) &
                           (entry_way[entry] == fill_beat_way_index[0]);
-      entry_fail[entry] = entry_fill[entry] & fill_beat_error;
+      entry_fail[entry] = entry_fill[entry] & fill_beat_error & fill_beat_second;
     end
   end
 
@@ -582,7 +584,7 @@ module acc_line_table
           end
           if (entry_fill[entry]) begin
             entry_beats[entry][fill_beat_second] <= 1'b1;
-            if (fill_beat_error || (entry_beats[entry][~fill_beat_second] == 1'b1)) begin
+            if (entry_beats[entry][~fill_beat_second] == 1'b1) begin
               entry_filling[entry] <= 1'b0;
             end
           end

@@ -32,6 +32,7 @@ module acc_tag (
   // Fill beats, for errors
   input  logic        fill_beat_take,
   input  logic [8:0]  fill_beat_way_index,
+  input  logic        fill_beat_second,
   input  logic        fill_beat_error,
 
   // Fill requests
@@ -99,14 +100,15 @@ module acc_tag (
   assign probe_set = flush_pass ? flush_set : lookup_set;
 
   // Clear port: a fill error invalidates its way and makes it the LRU one, the flush pass
-  // cleans the way it reads out
+  // cleans the way it reads out. The error acts on the second beat alone, so that the way is
+  // not offered again while the failed fill still has a beat to deliver.
   logic       clear;
   logic [7:0] clear_set;
   logic       clear_way;
   logic       clear_invalidate;
 
   always_comb begin
-    clear = fill_beat_take & fill_beat_error;
+    clear = fill_beat_take & fill_beat_error & fill_beat_second;
     clear_set = fill_beat_way_index[8:1];
     clear_way = fill_beat_way_index[0];
     clear_invalidate = 1'b1;
