@@ -28,13 +28,14 @@ module acc_cache_miss_model #(
     logic             way;
     longint           ready_cycle;
     logic             error;
+    logic             error_first;
     logic [7:0][63:0] words;
   } fill_t;
 
   // Host memory, one 8-byte word per entry; words never written hold their initial pattern
   logic [63:0] memory [logic [47:3]];
 
-  // Lines whose next fill answers with an error
+  // Lines whose next fill answers with an error, on the second beat or on both
   bit     error_lines [logic [47:6]];
   bit     failed_lines [logic [47:6]];
 
@@ -68,8 +69,8 @@ module acc_cache_miss_model #(
     memory[address] = value;
   endfunction
 
-  function automatic void fail_next_fill(logic [47:6] line);
-    error_lines[line] = 1'b1;
+  function automatic void fail_next_fill(logic [47:6] line, bit first_beat = 1'b0);
+    error_lines[line] = first_beat;
   endfunction
 
   // ---------------- fills
@@ -97,6 +98,7 @@ module acc_cache_miss_model #(
         fill.way = fill_request_way;
         fill.ready_cycle = cycle + longint'($urandom_range(fill_latency_max, fill_latency_min));
         fill.error = error_lines.exists(fill_request_line);
+        fill.error_first = fill.error && error_lines[fill_request_line];
         if (fill.error) begin
           error_lines.delete(fill_request_line);
           failed_lines[fill_request_line] = 1'b1;
@@ -136,7 +138,7 @@ module acc_cache_miss_model #(
         second = fill_beat_take ? ~beat_second : beat_second;
         beat_present <= 1'b1;
         fill_beat_way_index <= {fills[0].line[13:6], fills[0].way};
-        fill_beat_error <= fills[0].error & second;
+        fill_beat_error <= fills[0].error & (second | fills[0].error_first);
         for (int word = 0; word < 4; word++) begin
           fill_beat_data[64*word +: 64] <= fills[0].words[4*int'(second) + word];
         end

@@ -586,6 +586,7 @@ module acc_cache_tb;
   endtask
 
   logic [47:0] set_line [8];
+  int          killed_before;
 
   initial begin
     string phase_name;
@@ -737,6 +738,35 @@ module acc_cache_tb;
     $display("CASE fill error: %0d words killed", killed_words);
     if (killed_words == 0) begin
       $display("ERROR fill error killed no word");
+      errors++;
+    end
+
+    // Fill error on both beats with two more lines of the set behind it in match. The second
+    // beat is held back for twelve cycles, and the failed fill must keep its way until then, or
+    // that beat lands on the next line allocated there.
+    killed_before = killed_words;
+    u_miss.fail_next_fill(42'h0000_5000_1540 >> 6, 1'b1);
+    add_update(48'h0000_5000_1540, 64'h1, TYPE_INT64, OP_SUM, 2'b11, 1'b1, 8'd11, 6'd4);
+    close_group();
+    add_update(48'h0000_5000_5540, 64'h2, TYPE_INT64, OP_SUM, 2'b11, 1'b1, 8'd12, 6'd4);
+    close_group();
+    add_update(48'h0000_5000_9540, 64'h3, TYPE_INT64, OP_SUM, 2'b11, 1'b1, 8'd13, 6'd4);
+    fork
+      run();
+      begin
+        @(negedge clk);
+        while (!(fill_beat_valid && fill_beat_way_index[8:1] == 8'h55)) @(negedge clk);
+        u_miss.beat_stall_percent = 100;
+        while (!(fill_beat_valid && fill_beat_take)) @(negedge clk);
+        repeat (12) @(negedge clk);
+        u_miss.beat_stall_percent = 20;
+      end
+    join
+    flush();
+    check_memory("fill error on both beats");
+    $display("CASE fill error on both beats: %0d words killed", killed_words - killed_before);
+    if (killed_words - killed_before != 1) begin
+      $display("ERROR fill error on both beats killed %0d words, expected 1", killed_words - killed_before);
       errors++;
     end
 
