@@ -10,7 +10,7 @@
      .table_checkpoint            (table_checkpoint),
 --- a/rtl/acc_miss.sv
 +++ b/rtl/acc_miss.sv
-@@ -720,9 +720,9 @@
+@@ -750,9 +750,9 @@
      end
    end
  

@@ -1,6 +1,6 @@
 --- a/rtl/acc_miss.sv
 +++ b/rtl/acc_miss.sv
-@@ -720,9 +720,9 @@
+@@ -750,9 +750,9 @@
      end
    end
  

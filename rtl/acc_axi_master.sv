@@ -13,12 +13,14 @@ module acc_axi_master (
   input  logic [2:0]   read_request_id,
   input  logic [47:6]  read_request_line,
   output logic         read_request_busy,
+  output logic         read_request_sent,
 
   // Write requests
   input  logic         write_request,
   input  logic [2:0]   write_request_id,
   input  logic [47:6]  write_request_line,
   output logic         write_request_busy,
+  output logic         write_request_sent,
 
   // Write data
   input  logic         write_data_load,
@@ -104,6 +106,26 @@ module acc_axi_master (
       m_axi_wvalid <= m_axi_wvalid ? !m_axi_wready : write_data_load;
     end
   end
+
+  // AR and AW handshakes, for telling a response from a stray. A VALID falls only at its
+  // handshake, so a fall marks the cycle after it, and the accepted ID is still on arid or awid
+  // then because the next request loads at the end of that cycle at the earliest. This keeps
+  // the ready inputs on their VALID flops alone.
+  logic read_valid_before;
+  logic write_valid_before;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_valid_before <= 1'b0;
+      write_valid_before <= 1'b0;
+    end else begin
+      read_valid_before <= m_axi_arvalid;
+      write_valid_before <= m_axi_awvalid;
+    end
+  end
+
+  assign read_request_sent = read_valid_before & !m_axi_arvalid;
+  assign write_request_sent = write_valid_before & !m_axi_awvalid;
 
   // AR payload
   logic read_request_clk;

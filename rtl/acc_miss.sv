@@ -112,10 +112,12 @@ module acc_miss (
   logic [2:0]   read_request_id;
   logic [47:6]  read_request_line;
   logic         read_request_busy;
+  logic         read_request_sent;
   logic         write_request;
   logic [2:0]   write_request_id;
   logic [47:6]  write_request_line;
   logic         write_request_busy;
+  logic         write_request_sent;
   logic         write_data_load;
   logic [255:0] write_data;
   logic         write_data_last;
@@ -139,10 +141,12 @@ module acc_miss (
     .read_request_id      (read_request_id),
     .read_request_line    (read_request_line),
     .read_request_busy    (read_request_busy),
+    .read_request_sent    (read_request_sent),
     .write_request        (write_request),
     .write_request_id     (write_request_id),
     .write_request_line   (write_request_line),
     .write_request_busy   (write_request_busy),
+    .write_request_sent   (write_request_sent),
     .write_data_load      (write_data_load),
     .write_data           (write_data),
     .write_data_last      (write_data_last),
@@ -206,6 +210,7 @@ module acc_miss (
   logic [TRACKERS-1:0]                fill_busy;
   logic [TRACKERS-1:0]                fill_checked;
   logic [TRACKERS-1:0]                fill_issued;
+  logic [TRACKERS-1:0]                fill_sent;
   logic [TRACKERS-1:0][1:0]           fill_beats;
   logic [TRACKERS-1:0]                fill_failed;
   logic [TRACKERS-1:0][TRACKERS-1:0]  fill_wait;
@@ -216,6 +221,7 @@ module acc_miss (
   // Write-back trackers
   logic [TRACKERS-1:0]                writeback_busy;
   logic [TRACKERS-1:0]                writeback_issued;
+  logic [TRACKERS-1:0]                writeback_sent;
   logic [TRACKERS-1:0]                writeback_known;
   logic [TRACKERS-1:0][TRACKERS-1:0]  writeback_block;
   logic [TRACKERS-1:0][47:6]          writeback_line;
@@ -404,8 +410,11 @@ module acc_miss (
   logic       read_drop;
   logic       head_valid_next;
 
+  // A beat counts only if its AR handshake took place at an earlier edge, and anything else is
+  // a stray. The beat is judged a cycle after its own handshake and fill_sent is set two cycles
+  // after the AR handshake, so a stray at the same edge still finds it clear.
   assign read_tracker = read_beat_id[2:0];
-  assign read_known = !read_beat_id[3] & fill_issued[read_tracker] & (fill_beats[read_tracker] != 2'd2);
+  assign read_known = !read_beat_id[3] & fill_sent[read_tracker] & (fill_beats[read_tracker] != 2'd2);
   assign read_move = read_beat_valid & read_known & !bus_stopped & !fill_beat_valid;
   assign read_drop = read_beat_valid & (!read_known | bus_stopped);
   assign read_beat_take = read_move | read_drop;
@@ -466,7 +475,8 @@ module acc_miss (
   logic [TRACKERS-1:0] writeback_release;
   logic [TRACKERS-1:0] fill_release;
 
-  assign write_known = write_response_valid & !write_response_id[3] & writeback_issued[write_response_id[2:0]];
+  // Same rule for a B against its AW handshake
+  assign write_known = write_response_valid & !write_response_id[3] & writeback_sent[write_response_id[2:0]];
   assign write_error_now = write_known & write_response_error & !bus_stopped;
 
   // ---------------- tracker next state
@@ -474,12 +484,14 @@ module acc_miss (
   logic [TRACKERS-1:0]                fill_busy_next;
   logic [TRACKERS-1:0]                fill_checked_next;
   logic [TRACKERS-1:0]                fill_issued_next;
+  logic [TRACKERS-1:0]                fill_sent_next;
   logic [TRACKERS-1:0][1:0]           fill_beats_next;
   logic [TRACKERS-1:0]                fill_failed_next;
   logic [TRACKERS-1:0][TRACKERS-1:0]  fill_wait_next;
   logic [TRACKERS-1:0][BUFFERS-1:0]   fill_mask_next;
   logic [TRACKERS-1:0]                writeback_busy_next;
   logic [TRACKERS-1:0]                writeback_issued_next;
+  logic [TRACKERS-1:0]                writeback_sent_next;
   logic [TRACKERS-1:0]                writeback_known_next;
   logic [TRACKERS-1:0][TRACKERS-1:0]  writeback_block_next;
   logic [BUFFERS-1:0]                 buffer_waiting;
@@ -511,6 +523,7 @@ module acc_miss (
       fill_busy_next[tracker] = fill_busy[tracker];
       fill_checked_next[tracker] = fill_checked[tracker];
       fill_issued_next[tracker] = fill_issued[tracker];
+      fill_sent_next[tracker] = fill_sent[tracker];
       fill_beats_next[tracker] = fill_beats[tracker];
       fill_failed_next[tracker] = fill_failed[tracker];
       fill_wait_next[tracker] = fill_wait[tracker] & ~writeback_release;
@@ -521,6 +534,7 @@ module acc_miss (
         fill_busy_next[tracker] = 1'b1;
         fill_checked_next[tracker] = 1'b0;
         fill_issued_next[tracker] = 1'b0;
+        fill_sent_next[tracker] = 1'b0;
         fill_beats_next[tracker] = 2'd0;
         fill_failed_next[tracker] = 1'b0;
       end
@@ -547,6 +561,10 @@ module acc_miss (
         fill_issued_next[tracker] = 1'b1;
       end
 
+      if (read_request_sent && m_axi_arid[2:0] == 3'(tracker)) begin
+        fill_sent_next[tracker] = 1'b1;
+      end
+
       receive = read_beat_valid & read_known & (read_tracker == 3'(tracker)) & (bus_stopped | !fill_beat_valid);
       if (receive) begin
         fill_beats_next[tracker] = fill_beats[tracker] + 2'd1;
@@ -559,6 +577,7 @@ module acc_miss (
         fill_busy_next[tracker] = 1'b0;
         fill_checked_next[tracker] = 1'b0;
         fill_issued_next[tracker] = 1'b0;
+        fill_sent_next[tracker] = 1'b0;
       end
     end
   end
@@ -567,12 +586,14 @@ module acc_miss (
     for (int tracker = 0; tracker < TRACKERS; tracker++) begin
       writeback_busy_next[tracker] = writeback_busy[tracker];
       writeback_issued_next[tracker] = writeback_issued[tracker];
+      writeback_sent_next[tracker] = writeback_sent[tracker];
       writeback_known_next[tracker] = writeback_known[tracker];
       writeback_block_next[tracker] = writeback_block[tracker] & ~writeback_release;
 
       if (victim_accept && writeback_free_index == 3'(tracker)) begin
         writeback_busy_next[tracker] = 1'b1;
         writeback_issued_next[tracker] = 1'b0;
+        writeback_sent_next[tracker] = 1'b0;
         writeback_known_next[tracker] = 1'b0;
       end
 
@@ -586,9 +607,14 @@ module acc_miss (
         writeback_issued_next[tracker] = 1'b1;
       end
 
+      if (write_request_sent && m_axi_awid[2:0] == 3'(tracker)) begin
+        writeback_sent_next[tracker] = 1'b1;
+      end
+
       if (writeback_release[tracker]) begin
         writeback_busy_next[tracker] = 1'b0;
         writeback_issued_next[tracker] = 1'b0;
+        writeback_sent_next[tracker] = 1'b0;
         writeback_known_next[tracker] = 1'b0;
       end
     end
@@ -665,12 +691,14 @@ module acc_miss (
       fill_busy <= '0;
       fill_checked <= '0;
       fill_issued <= '0;
+      fill_sent <= '0;
       fill_beats <= '0;
       fill_failed <= '0;
       fill_wait <= '0;
       fill_mask <= '0;
       writeback_busy <= '0;
       writeback_issued <= '0;
+      writeback_sent <= '0;
       writeback_known <= '0;
       writeback_block <= '0;
       buffer_state <= {BUFFERS{BUFFER_FREE}};
@@ -693,12 +721,14 @@ module acc_miss (
       fill_busy <= fill_busy_next;
       fill_checked <= fill_checked_next;
       fill_issued <= fill_issued_next;
+      fill_sent <= fill_sent_next;
       fill_beats <= fill_beats_next;
       fill_failed <= fill_failed_next;
       fill_wait <= fill_wait_next;
       fill_mask <= fill_mask_next;
       writeback_busy <= writeback_busy_next;
       writeback_issued <= writeback_issued_next;
+      writeback_sent <= writeback_sent_next;
       writeback_known <= writeback_known_next;
       writeback_block <= writeback_block_next;
       buffer_state <= buffer_state_next;
