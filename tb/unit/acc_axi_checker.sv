@@ -123,9 +123,11 @@ module acc_axi_checker (
       clear();
     end else begin
       check_holds();
+
+      // Responses first, so that one at the edge of its own request counts as a stray
+      check_responses();
       check_requests();
       check_write_data();
-      check_responses();
     end
   end
 

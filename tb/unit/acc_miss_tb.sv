@@ -314,19 +314,20 @@ module acc_miss_tb;
     end
   endtask
 
+  // A B at the edge of its own AW handshake is a stray, so B goes first
   task automatic track_writebacks();
-    if (m_axi_awvalid && m_axi_awready) begin
-      foreach (writebacks[index]) begin
-        if (writebacks[index].id < 0 && writebacks[index].line == m_axi_awaddr[47:6]) begin
-          writebacks[index].id = int'(m_axi_awid);
-          break;
-        end
-      end
-    end
     if (m_axi_bvalid && m_axi_bready) begin
       foreach (writebacks[index]) begin
         if (writebacks[index].id == int'(m_axi_bid) && !writebacks[index].done) begin
           writebacks[index].done = 1'b1;
+          break;
+        end
+      end
+    end
+    if (m_axi_awvalid && m_axi_awready) begin
+      foreach (writebacks[index]) begin
+        if (writebacks[index].id < 0 && writebacks[index].line == m_axi_awaddr[47:6]) begin
+          writebacks[index].id = int'(m_axi_awid);
           break;
         end
       end
@@ -476,6 +477,71 @@ module acc_miss_tb;
     end
     while (stop_traffic) @(negedge clk);
     wait_until_quiet();
+  endtask
+
+  // Strays on the ID of an AR or AW that waits for its ready, and at the edge of its handshake
+  task automatic test_stray_responses();
+    int delay_min;
+    int delay_max;
+
+    // A stray R on the ID of an AR that waits for ARREADY, then one at the edge of the AR
+    // handshake. Either one taken as a beat would show as wrong fill data.
+    slave.stall_ar = 1'b1;
+    pool_state[5] = FILLING;
+    fill_line(pool_line[5]);
+    while (!m_axi_arvalid) @(negedge clk);
+    slave.stray_read_ids.push_back(m_axi_arid);
+    wait_cycles(10);
+    slave.stall_ar = 1'b0;
+    wait_until_quiet();
+
+    slave.ready_percent = 100;
+    slave.stall_ar = 1'b1;
+    pool_state[6] = FILLING;
+    fill_line(pool_line[6]);
+    while (!m_axi_arvalid) @(negedge clk);
+    wait_cycles(2);
+    slave.stall_ar = 1'b0;
+    slave.stray_read_ids.push_back(m_axi_arid);
+    wait_until_quiet();
+
+    // An R at the first edge after its AR handshake is no stray
+    delay_min = slave.min_delay;
+    delay_max = slave.max_delay;
+    slave.min_delay = 0;
+    slave.max_delay = 0;
+    pool_state[7] = FILLING;
+    fill_line(pool_line[7]);
+    wait_until_quiet();
+
+    // The same for B. The real B comes 60 cycles after the burst, and the flush must wait for it.
+    slave.min_delay = 60;
+    slave.max_delay = 60;
+    slave.ready_percent = 75;
+    slave.stall_aw = 1'b1;
+    write_back(pool_line[5]);
+    while (!m_axi_awvalid) @(negedge clk);
+    slave.stray_write_ids.push_back(m_axi_awid);
+    wait_cycles(10);
+    if (dut.writeback_count != 4'd1) fail("write-back released by a B ahead of its AW handshake");
+    slave.stall_aw = 1'b0;
+    flush();
+    wait_until_quiet();
+
+    slave.ready_percent = 100;
+    slave.stall_aw = 1'b1;
+    write_back(pool_line[6]);
+    while (!m_axi_awvalid) @(negedge clk);
+    wait_cycles(2);
+    slave.stall_aw = 1'b0;
+    slave.stray_write_ids.push_back(m_axi_awid);
+    wait_cycles(10);
+    if (dut.writeback_count != 4'd1) fail("write-back released by a B at the edge of its AW handshake");
+    flush();
+    wait_until_quiet();
+    slave.min_delay = delay_min;
+    slave.max_delay = delay_max;
+    slave.ready_percent = 75;
   endtask
 
   // Start again from host memory as the slave's pattern
@@ -658,6 +724,7 @@ module acc_miss_tb;
     forget_host();
     test_traffic(100);
     flush();
+    test_stray_responses();
 
     $display("acc_miss_tb: %0d fills, %0d write-backs, %0d flushes, %0d stray responses, %0d protocol errors, %0d errors",
              fills_done, slave.writes_done, flushes, protocol.stray_responses, protocol.errors, errors);
