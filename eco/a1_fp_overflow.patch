@@ -1,6 +1,6 @@
 --- a/rtl/acc_engine.sv
 +++ b/rtl/acc_engine.sv
-@@ -438,6 +438,7 @@
+@@ -441,6 +441,7 @@
      .writeback_error             (writeback_error),
      .writeback_error_line        (writeback_error_line),
      .read_error                  (read_error),

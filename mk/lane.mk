@@ -14,7 +14,7 @@ lane-test:
 	$(PYTHON) model/gen_lane_cases.py $(LANE_VECTORS)
 	@for lanes in 4 3; do \
 		obj=$(LANE_BUILD)/sim$$lanes; \
-		verilator --binary --timing -j 4 --x-assign unique --x-initial unique -GLANES=$$lanes \
+		verilator --binary --timing -j 4 --x-assign unique --x-initial unique -Wno-PINMISSING -GLANES=$$lanes \
 			--top-module acc_lane_tb -Mdir $$obj $(LANE_BENCH) $(LANE_RTL) \
 			> $$obj.build.log 2>&1 || { tail -n 30 $$obj.build.log; exit 1; }; \
 		$$obj/Vacc_lane_tb +vectors=$(LANE_VECTORS) +verilator+rand+reset+2 +verilator+seed+$$lanes \

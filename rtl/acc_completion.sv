@@ -18,6 +18,7 @@ module acc_completion #(
   input  logic [LANES-1:0][5:0]  retire_message,
   input  logic [LANES-1:0][2:0]  retire_errors,
   input  logic [LANES-1:0]       retire_overflow,
+  input  logic [LANES-1:0][1:0]  half_overflow,
   input  logic [2:0]             issue_last_count,
   output logic                   completion_credit,
   input  logic                   flush_complete,
@@ -64,6 +65,31 @@ module acc_completion #(
     assign retire_id[lane] = {retire_message[lane], retire_checkpoint[lane]};
   end
 
+  // Split words. A last word with three elements counts its low half for its
+  // own packet, and its high half opens the sums that the next word continues
+  // whatever its checkpoint and message.
+  logic [LANES-1:0]        retire_split;
+  logic [LANES-1:0][1:0]   own_elements;
+  logic [LANES-1:0]        own_overflow;
+  logic [LANES-1:0]        next_overflow;
+  logic                    retire_adopt;
+  logic                    running_adopt;
+
+  always_comb begin
+    logic [1:0] halves;
+    retire_adopt = 1'b0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      halves = half_overflow[lane];
+      retire_split[lane] = retire_elements[lane] == 2'd3;
+      own_elements[lane] = retire_split[lane] ? 2'd1 : retire_elements[lane];
+      own_overflow[lane] = retire_split[lane] ? halves[0] : retire_overflow[lane];
+      next_overflow[lane] = retire_split[lane] & halves[1];
+      if (retire_valid[lane]) begin
+        retire_adopt = retire_split[lane];
+      end
+    end
+  end
+
   always_comb begin
     logic [2:0]  count;
     logic        open;
@@ -93,15 +119,20 @@ module acc_completion #(
       overflowed = 1'b0;
       for (int lane = LANES - 1; lane >= 0; lane--) begin
         if (lane < window && retire_valid[lane] && (retire_last[lane] || retire_id[lane] != reference)) begin
+          if (open && retire_split[lane]) begin
+            partial = partial + {3'd0, retire_applied[lane]};
+            dropped = dropped || retire_killed[lane];
+            overflowed = overflowed || (retire_applied[lane] && next_overflow[lane]);
+          end
           open = 1'b0;
         end
         if (retire_valid[lane] && (lane == window || (lane < window && open))) begin
-          partial = partial + (retire_applied[lane] ? {2'd0, retire_elements[lane]} : 4'd0);
+          partial = partial + (retire_applied[lane] ? {2'd0, own_elements[lane]} : 4'd0);
           dropped = dropped || retire_killed[lane];
-          overflowed = overflowed || (retire_applied[lane] && retire_overflow[lane]);
+          overflowed = overflowed || (retire_applied[lane] && own_overflow[lane]);
         end
       end
-      retire_open[window] = open && running_id == reference;
+      retire_open[window] = open && (running_id == reference || running_adopt);
       retire_partial[window] = partial;
       retire_dropped[window] = dropped;
       retire_overflowed[window] = overflowed;
@@ -119,6 +150,7 @@ module acc_completion #(
   logic [LANES:0][3:0]     partial;
   logic [LANES:0]          dropped;
   logic [LANES:0]          overflowed;
+  logic                    adopt;
   logic                    flush;
   logic                    flush_failed;
   logic [2:0]              issued;
@@ -156,10 +188,14 @@ module acc_completion #(
     partial <= retire_partial;
     dropped <= retire_dropped;
     overflowed <= retire_overflowed;
+    adopt <= retire_adopt;
     flush_failed <= flush_error;
   end
 
-  // Identity of the packet in the running sums once this cycle's words are in
+  // Identity of the packet in the running sums once this cycle's words are in.
+  // After a split word the sums belong to the next word's packet.
+  logic packet_adopt;
+
   always_comb begin
     running_id = packet_id;
     for (int lane = 0; lane < LANES; lane++) begin
@@ -167,13 +203,16 @@ module acc_completion #(
         running_id = {message[lane], checkpoint[lane]};
       end
     end
+    running_adopt = |valid ? adopt : packet_adopt;
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       packet_id <= 14'd0;
+      packet_adopt <= 1'b0;
     end else begin
       packet_id <= running_id;
+      packet_adopt <= running_adopt;
     end
   end
 

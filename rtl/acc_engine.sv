@@ -190,6 +190,7 @@ module acc_engine
   logic [LANES-1:0][63:0]  result;
   logic [LANES-1:0][63:0]  result_delayed;
   logic [LANES-1:0]        lane_overflow;
+  logic [LANES-1:0][1:0]   lane_half_overflow;
   logic [2*LANES*64-1:0]   forward_data;
 
   logic [LANES-1:0]        retire_valid;
@@ -296,7 +297,8 @@ module acc_engine
       .result_valid      (result_valid[lane]),
       .result            (result[lane]),
       .result_delayed    (result_delayed[lane]),
-      .overflow          (lane_overflow[lane])
+      .overflow          (lane_overflow[lane]),
+      .half_overflow     (lane_half_overflow[lane])
     );
   end
 
@@ -382,6 +384,7 @@ module acc_engine
     .retire_message    (retire_message),
     .retire_errors     (retire_errors),
     .retire_overflow   (lane_overflow),
+    .half_overflow     (lane_half_overflow),
     .issue_last_count  (issue_last_count),
     .completion_credit (completion_credit),
     .flush_complete    (flush_complete),

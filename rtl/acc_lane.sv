@@ -25,7 +25,8 @@ module acc_lane
   output logic                  result_valid,
   output logic [63:0]           result,
   output logic [63:0]           result_delayed,
-  output logic                  overflow
+  output logic                  overflow,
+  output logic [1:0]            half_overflow
 );
 
   localparam logic [63:0] CANONICAL_NAN64 = 64'h7FF8_0000_0000_0000;
@@ -407,6 +408,7 @@ module acc_lane
   logic fp64_select;
   logic fp32_select;
   logic overflow_next;
+  logic [1:0] half_overflow_next;
 
   assign fp64_select = (stage3_type == TYPE_FP64) & (stage3_op == OP_SUM);
   assign fp32_select = (stage3_type == TYPE_FP32) & (stage3_op == OP_SUM);
@@ -430,14 +432,20 @@ module acc_lane
                                          (fp32_select & stage3_update[0] & low_fp32_overflow) |
                                          (fp32_select & stage3_update[1] & high_fp32_overflow));
 
+  // FP32 events by half, for a word whose halves belong to two packets
+  assign half_overflow_next[0] = stage3_valid & fp32_select & stage3_update[0] & low_fp32_overflow;
+  assign half_overflow_next[1] = stage3_valid & fp32_select & stage3_update[1] & high_fp32_overflow;
+
   // ---------------- R12 and R13
 
   // The overflow event is qualified like a valid bit, so it stays on the free-running clock
   always_ff @(posedge clk) begin
     if (rst) begin
       overflow <= 1'b0;
+      half_overflow <= '0;
     end else begin
       overflow <= overflow_next;
+      half_overflow <= half_overflow_next;
     end
   end
 

@@ -19,7 +19,10 @@ package acc_pkg;
   localparam int ERROR_COUNT = 2;
 
   // One 8-byte word on its way from the word queue to the lanes. A word with
-  // update low carries no element and only marks the end of its packet.
+  // update low carries no element and only marks the end of its packet. A last
+  // word with three elements joins two packets: the low half is its own
+  // packet's last element and the high half is the first element of the next
+  // word's packet.
   typedef struct packed {
     logic        update;
     logic [47:3] address;
