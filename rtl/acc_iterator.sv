@@ -376,7 +376,9 @@ module acc_iterator
   walk_state_t  walk_state;
   logic         queue_hold;
   logic         queue_hold_guess;
+  logic         row_wait;
   logic         tail_pending;
+  logic         tail_ends_packet;
 
   // Running state of the open packet
   logic         packet_open;
@@ -411,7 +413,6 @@ module acc_iterator
   logic         current_last;
 
   logic         ram_ready;
-  logic         bubble;
   logic         walk_ready;
   logic         select_memory;
   logic         continue_pass;
@@ -419,12 +420,12 @@ module acc_iterator
   logic         pass;
   logic         use_memory;
 
-  // A first beat must not follow a row whose trailing half still waits, because
-  // the half and a full row would not fit into one cycle of the word queue.
-  assign bubble = tail_pending & restore_first;
+  // A first beat may follow a row whose trailing half waits. When it does not
+  // join that half, its row waits in the word queue for one cycle behind the
+  // released half, and restore waits with it.
   assign walk_ready = walk_state == WALK_READY;
-  assign start_beat = restore_valid & walk_ready & !queue_hold & (!restore_first | ram_ready) & !bubble;
-  assign continue_pass = walk_state == WALK_CONTINUE & !queue_hold;
+  assign start_beat = restore_valid & walk_ready & !queue_hold & !row_wait & (!restore_first | ram_ready);
+  assign continue_pass = walk_state == WALK_CONTINUE & !queue_hold & !row_wait;
 
   // A fixup writes no row, so it also runs while the queue holds. With three
   // lanes a hold cycle comes every fourth cycle and hides it.
@@ -827,6 +828,8 @@ module acc_iterator
   // Trailing element: a lone first half at the end of a paired pass. It waits
   // for its partner in the next beat, and a misaligned pass of eight elements
   // always leaves its last element here because the row has only four slots.
+  // At the end of a packet it waits only on an ascending walk, the one case in
+  // which the next packet's first beat can join it.
   logic         ends_beat;
   logic         trailing;
   logic         five_words;
@@ -844,7 +847,7 @@ module acc_iterator
   assign tail_at_boundary = distance_small
                           & (distance[2:0] == tail_element | count_small & second == 4'(tail_element));
   assign tail_hold = trailing & element_valid[tail_element] & ends_beat
-                   & (five_words | !beat_ends_packet & (gap_zero | !tail_at_boundary));
+                   & (five_words | (!beat_ends_packet | !descending) & (gap_zero | !tail_at_boundary));
   assign tail_slot = aligned ? 3'(tail_element >> 1) : 3'((4'(tail_element) + 4'd1) >> 1);
   assign tail_index = 3'(offset) + tail_element;
   assign tail_half = descending ? 2'b10 : 2'b01;
@@ -889,8 +892,24 @@ module acc_iterator
 
   assign row_push = pass;
   assign row_last = beat_ends_packet & ends_beat;
-  assign row_marker = row_last & slot_valid == '0 & !tail_hold;
-  assign row_merge = tail_pending & start_beat & !restore_first & !drop & misaligned & element_valid[0];
+
+  // Join across a packet boundary. A first beat joins the half that ended the
+  // previous packet when it starts where that walk stopped, ascending, with the
+  // same type and operation. Its row must hold another word of its own packet
+  // behind the joined one, because the completion unit gives the joined word's
+  // second half to the packet of the word that follows it.
+  logic         continues;
+  logic         same_kind;
+  logic         merge_across;
+
+  assign continues = memory_address[47:2] == next_address[47:2];
+  assign same_kind = descriptor_read_data[163:160] == {packet_op, packet_datatype};
+  assign merge_across = tail_ends_packet & start_beat & restore_first & !drop & misaligned & !descending
+                      & element_valid[0] & (element_valid[1] | row_last) & continues & same_kind;
+
+  assign row_marker = row_last & !tail_hold & (slot_valid == '0 | merge_across & slot_valid[3:1] == '0);
+  assign row_merge = tail_pending & start_beat & !restore_first & !drop & misaligned & element_valid[0]
+                   | merge_across;
   assign row_checkpoint = walk_ready ? restore_checkpoint : packet_checkpoint;
   assign row_message = (walk_ready & (restore_first | stray)) ? restore_message : packet_message;
   assign packet_errors_next = (use_memory ? 3'd0 : packet_errors) | pass_errors;
@@ -931,11 +950,9 @@ module acc_iterator
 
   // Guess of the next cycle's start for the RAM input registers. It assumes
   // that a pass ends its beat unless 4-byte elements that do not pair exceed
-  // one pass, and that only a misaligned pass of eight elements leaves a half
-  // that stops a first beat. A half that waits in a row held by the queue
-  // still waits next cycle.
+  // one pass. A first row that waits behind a released half is not foreseen,
+  // and the beat behind it may then read the RAMs again.
   logic         ready_predicted;
-  logic         bubble_predicted;
   logic         ram_ready_next;
 
   always_comb begin
@@ -948,10 +965,8 @@ module acc_iterator
     end
   end
 
-  assign bubble_predicted = restore_first_next
-                          & (pass & misaligned & remaining == 4'd8 | tail_pending & queue_hold);
   assign start_predicted_next = restore_valid_next & ready_predicted & !queue_hold_guess
-                              & (!restore_first_next | ram_ready_next) & !bubble_predicted;
+                              & (!restore_first_next | ram_ready_next);
 
   // The RAM output next cycle belongs to the beat then in the restore register
   // when the guess made a cycle ago was right and no table access intervened.
@@ -1084,7 +1099,9 @@ module acc_iterator
     .row_errors           (row_errors),
     .queue_hold           (queue_hold),
     .queue_hold_guess     (queue_hold_guess),
+    .row_wait             (row_wait),
     .tail_pending         (tail_pending),
+    .tail_ends_packet     (tail_ends_packet),
     .group_valid          (group_valid),
     .group_take           (group_take),
     .group_words          (group_words),

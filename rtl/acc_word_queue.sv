@@ -36,7 +36,9 @@ module acc_word_queue
 
   output logic                  queue_hold,
   output logic                  queue_hold_guess,
+  output logic                  row_wait,
   output logic                  tail_pending,
+  output logic                  tail_ends_packet,
 
   output logic                  group_valid,
   input  logic                  group_take,
@@ -130,12 +132,26 @@ module acc_word_queue
       row_valid <= 1'b0;
     end else if (row_push) begin
       row_valid <= 1'b1;
-    end else if (live) begin
+    end else if (live & !row_wait) begin
       row_valid <= 1'b0;
     end
   end
 
   assign tail_pending = row_valid & tail_hold;
+  assign tail_ends_packet = row_valid & tail_hold & last;
+
+  // A row with words of its own that does not join the held half waits one
+  // live cycle while the half goes alone, since together they would need five
+  // places. Only a first beat can bring such a row.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      row_wait <= 1'b0;
+    end else if (row_push) begin
+      row_wait <= tail_pending & !row_merge & row_slot_valid != '0;
+    end else if (live) begin
+      row_wait <= 1'b0;
+    end
+  end
 
   // Selects written as AND-OR map onto the kit's AO222 cells, while an indexed
   // part-select becomes a shifter.
@@ -164,10 +180,12 @@ module acc_word_queue
   logic [5:0]   hold_message;
   logic [2:0]   hold_errors;
   logic         joined;
+  logic         across;
   logic         release_alone;
 
-  assign hold_load = live & row_valid & tail_hold;
+  assign hold_load = live & row_valid & tail_hold & !row_wait;
   assign joined = live & hold_valid & row_valid & merge;
+  assign across = joined & hold_last;
   assign release_alone = live & hold_valid & !(row_valid & merge);
 
   acc_clock_gate hold_gate (
@@ -193,7 +211,7 @@ module acc_word_queue
     if (rst) begin
       hold_valid <= 1'b0;
     end else if (live) begin
-      hold_valid <= row_valid & tail_hold;
+      hold_valid <= row_valid & tail_hold & !row_wait;
     end
   end
 
@@ -237,6 +255,16 @@ module acc_word_queue
       end
     end
 
+    // A held half that ended its packet makes the joined word that packet's
+    // last word, and three elements mark the high half as the next packet's
+    if (across) begin
+      slot_word[0].elements = 2'd3;
+      slot_word[0].last = 1'b1;
+      slot_word[0].checkpoint = hold_checkpoint;
+      slot_word[0].message = hold_message;
+      slot_word[0].errors = hold_errors;
+    end
+
     held_word = '0;
     held_word.update = 1'b1;
     held_word.address = hold_address;
@@ -258,7 +286,8 @@ module acc_word_queue
     marker_word.message = message;
     marker_word.errors = errors;
 
-    // A released half only ever meets a row without words of its own
+    // A released half goes with a row without words of its own, or alone while
+    // the row waits. A marker follows a joined word that ended another packet.
     position_word = slot_word;
     position_valid = live & row_valid ? slot_valid : '0;
     if (release_alone) begin
@@ -266,8 +295,8 @@ module acc_word_queue
       position_word[1] = marker_word;
       position_valid = {2'b00, row_valid & marker, 1'b1};
     end else if (live & row_valid & marker) begin
-      position_word[0] = marker_word;
-      position_valid = 4'b0001;
+      position_word[merge] = marker_word;
+      position_valid = {2'b00, merge, 1'b1};
     end
 
     position_count = 3'(position_valid[0]) + 3'(position_valid[1])
@@ -515,7 +544,8 @@ module acc_word_queue
   // Checks
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert (!(release_alone & row_valid & |slot_valid));
+      assert (!(release_alone & row_valid & |slot_valid & !row_wait));
+      assert (!row_wait | hold_valid | !live);
       assert (!(row_valid & merge & live) | hold_valid);
       assert (32'(count_kept) <= DEPTH);
       assert (CARRY != 0 || !live || write_pointer == '0);
