@@ -50,7 +50,7 @@ A hit passes thirteen stages. Cycle 0 is the cycle in which the beat sits in the
 
 The result therefore reaches its bank in cycle 12. A 4-byte element whose partner in the same 8-byte word comes in the next beat waits one cycle in the word queue and is written in cycle 13. Putting the lane-to-bank crossbar into the last execute stage, rather than after the result register, is what keeps both inside the 13-cycle bound while every macro input still comes from a register at its pins.
 
-The word queue sits between the address stage and match and is bypassed when it is empty. It packs words into groups of ``LANES`` across beats, so that three lanes still reach 24 bytes per cycle, and it joins the two halves of a 4-byte pair that a beat boundary splits (a float array that starts at 4 mod 8). A group holds words of at most two lines: the last line of the previous group, which is already resolved, and one new line, whose set is read from the tag RAM. The tag RAM has one port, which is why full rate needs at most one new line per cycle.
+The word queue sits between the address stage and match and is bypassed when it is empty. It packs words into groups of ``LANES`` across beats, so that three lanes still reach 24 bytes per cycle, and it joins the two halves of a 4-byte pair that a beat boundary splits (a float array that starts at 4 mod 8). A packet boundary can split a pair too, when the packets of a contiguous message hold an odd count of 4-byte elements or start at 4 mod 8. The last half of an ascending packet is then held, and the next packet's first beat joins it when that beat starts where the walk stopped, with the same type and operation. Such a word is the old packet's last word with three elements, and the completion unit counts the low half, its fill error and its overflow for the old packet and the high half for the next one, so every packet's record stays exact. A half that nothing joins goes down alone a cycle later. A group holds words of at most two lines: the last line of the previous group, which is already resolved, and one new line, whose set is read from the tag RAM. The tag RAM has one port, which is why full rate needs at most one new line per cycle.
 
 Lookup issues the words of a group in order, word ``w`` to lane ``w``. The first word that cannot issue holds itself and every word behind it. A word waits when its bank slot is taken, when it depends on an update issued fewer than four cycles earlier, while its line is being filled, when both ways of its set are referenced, when no line-table entry, fill tracker or victim buffer is free, or, for a packet's last word, while the completion FIFO has no credit.
 
