@@ -58,7 +58,10 @@ PROGRAM_WORDS = 32768
 # Revision the model predicts, set from the command line
 revision = "A0"
 
-TRIGGER_NOW, TRIGGER_WRITE_BACK, TRIGGER_RING, TRIGGER_IN_FLIGHT, TRIGGER_RANDOM = range(5)
+TRIGGER_NOW, TRIGGER_WRITE_BACK, TRIGGER_RING, TRIGGER_IN_FLIGHT, TRIGGER_RANDOM, TRIGGER_DATA_HELD = range(6)
+
+# AXI4 response codes
+OKAY, SLVERR = 0, 2
 
 
 def text_bits(text):
@@ -214,25 +217,33 @@ class Program:
             self.beat(message, checkpoint, chunk, index == 0, index == len(chunks) - 1,
                       gap=gap if index else 0, exact=exact)
 
-    def stream(self, message, checkpoint, beats, per_packet, count, kind, seed, background=False, exact=False):
-        """Beats whose elements come from the shared generator, in packets from one checkpoint."""
+    def stream(self, message, checkpoint, beats, per_packet, count, kind, seed, background=False, exact=False,
+               last_count=None, checkpoint_each=False):
+        """Beats whose elements come from the shared generator, in packets from one checkpoint, or
+        from one checkpoint each, numbered on from the first. A packet's last beat may carry fewer."""
         assert beats % per_packet == 0
         prng = Prng(seed)
         size = 8 if kind in (FP64, INT64) else 4
+        if last_count is None:
+            last_count = count
         records = set()
         for beat in range(beats):
-            data = 0
-            for index in range(count):
-                data |= prng.element(kind) << (8 * size * index)
             first = beat % per_packet == 0
             last = beat % per_packet == per_packet - 1
-            record = self.model.beat(header(message, checkpoint, int(first), int(last), count), data)
+            elements = last_count if last else count
+            data = 0
+            for index in range(elements):
+                data |= prng.element(kind) << (8 * size * index)
+            index = checkpoint + beat // per_packet if checkpoint_each else checkpoint
+            record = self.model.beat(header(message, index, int(first), int(last), elements), data)
             if last:
-                records.add(record)
+                assert record & 0xFF == index
+                records.add(record & ~0xFF)
         assert len(records) == 1, "stream packets must complete alike"
         a = (beats | per_packet << 16 | message << 32 | checkpoint << 38 | count << 46 | kind << 50
              | int(background) << 53 | int(exact) << 54)
-        self.emit(OP_STREAM, a=a, b=seed, c=records.pop())
+        data = (last_count if last_count != count else 0) | int(checkpoint_each) << 4
+        self.emit(OP_STREAM, a=a, b=seed, c=records.pop() | checkpoint, data=data)
 
     def measure(self, name, start, end, rate=0.0):
         """A throughput window over beats [start, end) of the next stream, with
@@ -314,8 +325,19 @@ class Program:
     def clear_error_lines(self):
         self.emit(OP_ERROR_LINE, b=1 << 4)
 
-    def stray(self, read, identifier):
-        self.emit(OP_STRAY, a=int(read) | identifier << 8)
+    def stray(self, read, identifier, code=OKAY):
+        self.emit(OP_STRAY, a=int(read) | code << 4 | identifier << 8)
+
+    def stray_after_beat(self, read, identifiers, delay, code=OKAY):
+        """Stray responses on each of the IDs, due this many cycles after the
+        next beat is taken. The request channel waits until they are in."""
+        mask = sum(1 << identifier for identifier in identifiers)
+        self.emit(OP_STRAY, a=int(read) | 1 << 1 | code << 4 | delay << 16, b=mask)
+
+    def stray_on_request(self, read, delay, code=OKAY):
+        """A stray on the ID of the next request, due this many cycles after
+        that request is presented, which waits until the stray is in."""
+        self.emit(OP_STRAY, a=int(read) | 1 << 2 | code << 4 | delay << 16)
 
     # write-back limit
 
@@ -338,16 +360,25 @@ class Program:
 
     # resets
 
-    def reset(self, core, ring, length, trigger=TRIGGER_NOW, delay=0, beat_in_reset=None, ring_access=None):
-        """A reset. beat_in_reset is (message, checkpoint), a one-beat packet queued during the reset."""
+    def reset(self, core, ring, length, trigger=TRIGGER_NOW, delay=0, beat_in_reset=None, ring_access=None,
+              stagger=None):
+        """A reset. beat_in_reset is (message, checkpoint), a one-beat packet queued during the reset.
+        stagger is (core cycles, ring cycles, core lag in core cycles) for both resets with lengths
+        of their own, the core reset falling that many core cycles after the ring reset."""
         a = int(core) | int(ring) << 1 | length << 2 | trigger << 18 | delay << 22 | (beat_in_reset is not None) << 38
         c = 0
         b = 0
+        data = 0
         if ring_access is not None:
-            code, address, data = ring_access
+            code, address, value = ring_access
             c = address | code << 16
-            b = data
-        self.emit(OP_RESET, a=a, b=b, c=c)
+            b = value
+        if stagger is not None:
+            core_cycles, ring_cycles, lag = stagger
+            assert core and ring
+            a |= 1 << 39
+            data = core_cycles | ring_cycles << 16 | (lag & 0xFFFF) << 32
+        self.emit(OP_RESET, a=a, b=b, c=c, data=data)
         if core:
             self.model.core_reset()
         if beat_in_reset is not None:
@@ -2119,6 +2150,7 @@ def run_overflow_flag():
     program.flush()
     program.check_touched()
     return program
+
 
 RUNS = {
     "workload": run_workload,

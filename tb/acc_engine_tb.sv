@@ -191,7 +191,19 @@ module acc_engine_tb;
   int   drain_hold = 0;
   logic [63:0] cycle = 0;
 
-  assign fabric_reset = !core_rst_n && !ring_rst_n;
+  // Cold reset of the fabric. Only an overlap of 28 core cycles is a cold
+  // reset, and one of up to 20 drains as a core reset alone. With the later
+  // reset falling in cycle 0, we reset the fabric from cycle 28 while both
+  // stay low, and the master may still show its drain in that cycle.
+  localparam int COLD_OVERLAP = 28;
+  localparam int DRAIN_OVERLAP = 20;
+  int   overlap_edges = 0;
+  logic cold_settling;
+
+  always @(posedge core_clk) overlap_edges <= (!core_rst_n && !ring_rst_n) ? overlap_edges + 1 : 0;
+
+  assign fabric_reset = !checks_on || overlap_edges >= COLD_OVERLAP;
+  assign cold_settling = overlap_edges == COLD_OVERLAP;
 
   acc_tb_axi_memory u_memory (
     .clk          (core_clk),
@@ -227,6 +239,7 @@ module acc_engine_tb;
     .drain_window    (drain_window),
     .reset_tolerance (reset_tolerance),
     .cold_window     (fabric_reset),
+    .cold_settling   (cold_settling),
     .ingress_reset   (port_reset),
     .write_limit     (write_limit),
     .in_ready        (in_ready),
@@ -308,10 +321,12 @@ module acc_engine_tb;
   // edges after its reset falls.
   always @(posedge core_clk) begin
     cycle <= cycle + 1;
+    // At the shortest cold reset the core reset has risen by the first edge
+    // at which the fabric is reset
+    if (fabric_reset && checks_on) cold_episode = 1'b1;
     if (!core_rst_n) begin
       core_low_edges = core_low_edges + 1;
       if (core_low_edges == 1) cold_episode = 1'b0;
-      if (!ring_rst_n) cold_episode = 1'b1;
       if (core_low_edges == 5) u_scoreboard.forget();
       release_hold = 4;
       draining = 1'b1;
@@ -423,7 +438,22 @@ module acc_engine_tb;
   string       measure_name = "";
   int unsigned measure_rate = 0;
 
+  // Strays planned for a number of cycles after the next beat is taken
+  logic        stray_planned = 1'b0;
+  logic        stray_read = 1'b0;
+  logic [7:0]  stray_ids = '0;
+  int unsigned stray_delay = 0;
+  logic [1:0]  stray_code = '0;
+
   always @(posedge core_clk) begin
+    if (in_valid && in_ready && stray_planned) begin
+      stray_planned = 1'b0;
+      for (int id = 0; id < 8; id++) begin
+        if (!stray_ids[id]) continue;
+        if (stray_read) u_memory.stray_read_response(4'(id), stray_code, stray_delay);
+        else u_memory.stray_write_response(4'(id), stray_code, stray_delay);
+      end
+    end
     if (in_valid && in_ready) begin
       beat_taken = 1'b1;
       beats_accepted++;
@@ -518,6 +548,8 @@ module acc_engine_tb;
     logic [15:0]  start_mark;
     logic [15:0]  end_mark;
     int unsigned  size;
+    logic [3:0]   last_count;
+    logic         checkpoint_each;
     total = record.a[15:0];
     per_packet = record.a[31:16];
     message = record.a[37:32];
@@ -527,6 +559,10 @@ module acc_engine_tb;
     exact = record.a[54];
     state = record.b;
     expected = record.c;
+    // A packet's last beat may carry fewer elements, and each packet may
+    // start from its own checkpoint, numbered on from the first
+    last_count = record.data[3:0] != 4'd0 ? record.data[3:0] : count;
+    checkpoint_each = record.data[4];
     start_mark = measure_start;
     end_mark = measure_end;
     measure_start = '1;
@@ -542,20 +578,25 @@ module acc_engine_tb;
       logic         first;
       logic         last;
       logic [1:0]   mark;
+      logic [3:0]   elements;
+      logic [7:0]   packet_checkpoint;
       if (abort_stream) break;
       first = beat % int'(per_packet) == 0;
       last = beat % int'(per_packet) == int'(per_packet) - 1;
+      elements = last ? last_count : count;
+      packet_checkpoint = checkpoint_each ? checkpoint + 8'(beat / int'(per_packet)) : checkpoint;
+      expected[7:0] = packet_checkpoint;
       data = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
-      for (int index = 0; index < int'(count); index++) begin
+      for (int index = 0; index < int'(elements); index++) begin
         state = xorshift(state);
         if (size == 8) data[64*index +: 64] = element_value(kind, state);
         else data[32*index +: 32] = element_value(kind, state)[31:0];
       end
-      header = {44'd0, count, last, first, checkpoint, message};
+      header = {44'd0, elements, last, first, packet_checkpoint, message};
       mark = beat == int'(start_mark) ? 2'd1 : beat == int'(end_mark) ? 2'd2 : 2'd0;
       wait_ingress_space();
       if (abort_stream) break;
-      queue_beat(header, data, expected, last, 16'(size * count), 16'd0, exact, mark);
+      queue_beat(header, data, expected, last, 16'(size * elements), 16'd0, exact, mark);
     end
   endtask
 
@@ -844,37 +885,68 @@ module acc_engine_tb;
   record_t beat_in_reset = '0;
   logic         beat_in_reset_valid = 1'b0;
 
-  task automatic assert_resets(logic core, logic ring, int unsigned length);
-    real offset;
-    real hold;
+  task automatic core_pulse(real hold);
     real start;
-    offset = core_period * real'($urandom_range(90) + 5) / 100.0;
-    hold = (ring ? ring_period : core_period) * real'(length);
-    #(offset);
     start = $realtime;
-    if (core) begin
-      abort_ingress = 1'b1;
-      abort_stream = 1'b1;
-    end
-    if (core) core_rst_n = 1'b0;
-    if (ring) ring_rst_n = 1'b0;
-    if (core) begin
-      while (stream_busy) @(negedge core_clk);
-      @(negedge core_clk);
-      @(negedge core_clk);
-      abort_ingress = 1'b0;
-      abort_stream = 1'b0;
-      // A beat that waits through the reset for the first cycle of in_ready
-      if (beat_in_reset_valid) begin
-        queue_beat(beat_in_reset.b[63:0], beat_in_reset.data, beat_in_reset.c[63:0], beat_in_reset.a[33],
-                   beat_in_reset.a[15:0], 16'd0, 1'b1, 2'd0);
-        beat_in_reset_valid = 1'b0;
-      end
+    abort_ingress = 1'b1;
+    abort_stream = 1'b1;
+    core_rst_n = 1'b0;
+    while (stream_busy) @(negedge core_clk);
+    @(negedge core_clk);
+    @(negedge core_clk);
+    abort_ingress = 1'b0;
+    abort_stream = 1'b0;
+    // A beat that waits through the reset for the first cycle of in_ready
+    if (beat_in_reset_valid) begin
+      queue_beat(beat_in_reset.b[63:0], beat_in_reset.data, beat_in_reset.c[63:0], beat_in_reset.a[33],
+                 beat_in_reset.a[15:0], 16'd0, 1'b1, 2'd0);
+      beat_in_reset_valid = 1'b0;
     end
     if ($realtime - start > hold) fail("reset held longer than asked");
     #(hold - ($realtime - start));
     core_rst_n = 1'b1;
+  endtask
+
+  task automatic ring_pulse(real hold);
+    ring_rst_n = 1'b0;
+    #(hold);
     ring_rst_n = 1'b1;
+  endtask
+
+  // Both resets with their own lengths, the core reset falling core_lag
+  // after the ring reset (before it when negative). An overlap of 21 to 27
+  // core cycles is outside the rule, so no run may make one.
+  task automatic apply_resets(logic core, logic ring, real core_hold, real ring_hold, real core_lag);
+    real offset;
+    real core_fall;
+    real ring_fall;
+    real overlap;
+    core_fall = core_lag > 0.0 ? core_lag : 0.0;
+    ring_fall = core_lag < 0.0 ? -core_lag : 0.0;
+    if (core && ring) begin
+      overlap = (core_fall + core_hold < ring_fall + ring_hold ? core_fall + core_hold : ring_fall + ring_hold)
+                - (core_fall > ring_fall ? core_fall : ring_fall);
+      if (overlap > real'(DRAIN_OVERLAP) * core_period && overlap < real'(COLD_OVERLAP) * core_period)
+        fail($sformatf("resets overlap for %.2f core cycles, between a drain and a cold reset", overlap / core_period));
+    end
+    offset = core_period * real'($urandom_range(90) + 5) / 100.0;
+    #(offset);
+    fork
+      if (core) begin
+        #(core_fall);
+        core_pulse(core_hold);
+      end
+      if (ring) begin
+        #(ring_fall);
+        ring_pulse(ring_hold);
+      end
+    join
+  endtask
+
+  task automatic assert_resets(logic core, logic ring, int unsigned length);
+    real hold;
+    hold = (ring ? ring_period : core_period) * real'(length);
+    apply_resets(core, ring, hold, hold, 0.0);
   endtask
 
   task automatic reset(record_t record);
@@ -930,10 +1002,28 @@ module acc_engine_tb;
       4'd4: begin
         repeat ($urandom_range(delay)) @(posedge core_clk);
       end
+      4'd5: begin
+        // An accepted AW whose first W beat waits for WREADY, beside an accepted fill
+        u_memory.hold_write_data = 1'b1;
+        waited = 0;
+        while (!(u_memory.write_requests_open != 0 && m_axi_wvalid && u_memory.reads_outstanding != 0)) begin
+          @(posedge core_clk);
+          waited++;
+          if (waited > WAIT_LIMIT) fail("no W beat waited beside a fill");
+        end
+        repeat (delay) @(posedge core_clk);
+      end
       default: ;
     endcase
-    assert_resets(core, ring, length);
+    if (record.a[39]) begin
+      // Lengths and the core reset's lag behind the ring reset
+      apply_resets(core, ring, core_period * real'(record.data[15:0]), ring_period * real'(record.data[31:16]),
+                   core_period * real'($signed(record.data[47:32])));
+    end else begin
+      assert_resets(core, ring, length);
+    end
     u_memory.hold_second_beat = 1'b0;
+    u_memory.hold_write_data = 1'b0;
   endtask
 
   // The core reset in each cycle of a register read
@@ -1141,8 +1231,19 @@ module acc_engine_tb;
           else $display("FIGURE %s %0d", text_of(record.data), record.a[31:0]);
         end
         OP_STRAY: begin
-          if (record.a[0]) u_memory.stray_read_response(record.a[11:8]);
-          else u_memory.stray_write_response(record.a[11:8]);
+          if (record.a[1]) begin
+            stray_planned = 1'b1;
+            stray_read = record.a[0];
+            stray_ids = record.b[7:0];
+            stray_delay = 32'(record.a[31:16]);
+            stray_code = record.a[5:4];
+          end else if (record.a[2]) begin
+            u_memory.arm_ambush(record.a[0], 32'(record.a[31:16]), record.a[5:4]);
+          end else if (record.a[0]) begin
+            u_memory.stray_read_response(record.a[11:8], record.a[5:4]);
+          end else begin
+            u_memory.stray_write_response(record.a[11:8], record.a[5:4]);
+          end
         end
         OP_LABEL: $display("step %s at %0t", text_of(record.data), $time);
         OP_EXPECT: u_scoreboard.expect_packet(record.c);
@@ -1211,7 +1312,7 @@ module acc_engine_tb;
              cycle);
     $display("at most %0d fills and %0d write-backs outstanding, %0d cycles at the write-back limit, %0d W beats drained",
              u_checker.most_reads, u_checker.most_writes, u_checker.cycles_full, u_checker.drained_beats);
-    if (!(failed || u_checker.failed || u_ring.failed || u_scoreboard.failed)) $display("BENCH PASS");
+    if (!(failed || u_checker.failed || u_ring.failed || u_scoreboard.failed || u_memory.failed)) $display("BENCH PASS");
     $finish;
   end
 

@@ -7,6 +7,7 @@ module acc_tb_axi_checker (
   input  logic         drain_window,
   input  logic         reset_tolerance,
   input  logic         cold_window,
+  input  logic         cold_settling,
   input  logic         ingress_reset,
   input  logic [3:0]   write_limit,
   input  logic         in_ready,
@@ -72,6 +73,10 @@ module acc_tb_axi_checker (
   logic         w_presented = 1'b0;
   logic         ar_presented = 1'b0;
 
+  // Cycles in a drain with a W burst owed and no W beat presented
+  int unsigned owed_cycles = 0;
+  localparam int OWED_LIMIT = 64;
+
   // Ages in cycles of the latest B handshakes, up to 3
   int unsigned response_ages [$];
   int unsigned writes_counted = 0;
@@ -113,7 +118,7 @@ module acc_tb_axi_checker (
 
   always @(posedge clk) begin
     if (!enable || cold_window) begin
-      if (enable && !reset_tolerance && (awvalid || wvalid || arvalid)) fail("request valid during a cold reset");
+      if (enable && !cold_settling && (awvalid || wvalid || arvalid)) fail("request valid during a cold reset");
       read_busy = '0;
       write_busy = '0;
       aw_held = 1'b0;
@@ -125,6 +130,7 @@ module acc_tb_axi_checker (
       ar_presented = 1'b0;
       write_requests_seen = 0;
       write_bursts_seen = 0;
+      owed_cycles = 0;
       response_ages.delete();
     end else begin
 
@@ -172,9 +178,15 @@ module acc_tb_axi_checker (
       // Responses
       if (bvalid && !bready && !reset_tolerance) fail("bready low while a B response waits");
 
-      // Handshakes
+      // Handshakes. A response at the edge of its ID's request handshake
+      // belongs to nothing, so responses are taken first.
       foreach (response_ages[index]) response_ages[index]++;
       while (response_ages.size() != 0 && response_ages[0] > 3) void'(response_ages.pop_front());
+      if (bvalid && bready && bid < 4'd8 && write_busy[bid[2:0]]) begin
+        write_busy[bid[2:0]] = 1'b0;
+        response_ages.push_back(0);
+      end
+      if (rvalid && rready && rlast && rid < 4'd8) read_busy[rid[2:0]] = 1'b0;
       if (awvalid && awready) begin
         write_busy[awid[2:0]] = 1'b1;
         write_line[awid[2:0]] = awaddr[47:6];
@@ -188,11 +200,12 @@ module acc_tb_axi_checker (
         read_busy[arid[2:0]] = 1'b1;
         read_line[arid[2:0]] = araddr[47:6];
       end
-      if (bvalid && bready && bid < 4'd8 && write_busy[bid[2:0]]) begin
-        write_busy[bid[2:0]] = 1'b0;
-        response_ages.push_back(0);
-      end
-      if (rvalid && rready && rlast && rid < 4'd8) read_busy[rid[2:0]] = 1'b0;
+
+      // Every AW accepted before or during a drain gets its W beats
+      owed_cycles = drain_window && write_requests_seen > write_bursts_seen && !wvalid ? owed_cycles + 1 : 0;
+      if (owed_cycles > OWED_LIMIT)
+        fail($sformatf("%0d AW accepted and %0d W bursts sent, no W beat for %0d cycles of the drain",
+                       write_requests_seen, write_bursts_seen, owed_cycles));
 
       aw_held = awvalid && !awready;
       w_held = wvalid && !wready;

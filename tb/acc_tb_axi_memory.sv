@@ -45,6 +45,7 @@ module acc_tb_axi_memory (
   bit reorder = 1'b0;
   bit interleave = 1'b0;
   bit hold_second_beat = 1'b0;
+  bit hold_write_data = 1'b0;
   bit noisy = 1'b1;
 
   // While responses are held, only released ones are sent
@@ -109,6 +110,7 @@ module acc_tb_axi_memory (
     logic [1:0]   response_second;
     logic [63:0]  due;
     logic         second;
+    logic         stray;
   } read_t;
 
   typedef struct packed {
@@ -126,6 +128,7 @@ module acc_tb_axi_memory (
     logic [3:0]  id;
     logic [1:0]  response;
     logic [63:0] due;
+    logic        stray;
   } write_response_t;
 
   read_t           reads [$];
@@ -143,6 +146,7 @@ module acc_tb_axi_memory (
   // Fill and write-back state seen by the bench top
   int unsigned reads_outstanding = 0;
   int unsigned writes_outstanding = 0;
+  int unsigned write_requests_open = 0;
   bit          burst_open = 1'b0;
   bit          idle = 1'b1;
 
@@ -157,25 +161,75 @@ module acc_tb_axi_memory (
     return $urandom_range(99) < percent;
   endfunction
 
-  // Responses with an ID that has nothing outstanding
-  function automatic void stray_write_response(logic [3:0] id);
+  // Responses with an ID that has nothing outstanding. While a stray is
+  // waiting, the request channel of its kind stays closed, except in the
+  // cycle in which the last stray beat is presented, so that a stray can meet
+  // a request handshake at the same edge but never follow it.
+  int unsigned strays_waiting_read = 0;
+  int unsigned strays_waiting_write = 0;
+
+  // A stray on the ID of the next request, sent while that request waits
+  bit          ambush_read = 1'b0;
+  bit          ambush_write = 1'b0;
+  int unsigned ambush_delay = 0;
+  logic [1:0]  ambush_response = OKAY;
+
+  function automatic void stray_write_response(logic [3:0] id, logic [1:0] code = OKAY, int unsigned delay = 0);
     write_response_t response;
     response.id = id;
-    response.response = OKAY;
-    response.due = cycle;
+    response.response = code;
+    response.due = cycle + 64'(delay);
+    response.stray = 1'b1;
     write_responses.push_back(response);
+    strays_waiting_write++;
   endfunction
 
-  function automatic void stray_read_response(logic [3:0] id);
+  function automatic void stray_read_response(logic [3:0] id, logic [1:0] code = OKAY, int unsigned delay = 0);
     read_t entry;
     entry.id = id;
     entry.data = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom,
                   $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
-    entry.response_first = OKAY;
-    entry.response_second = OKAY;
-    entry.due = cycle;
+    entry.response_first = code;
+    entry.response_second = code;
+    entry.due = cycle + 64'(delay);
     entry.second = 1'b0;
+    entry.stray = 1'b1;
     reads.push_back(entry);
+    strays_waiting_read++;
+  endfunction
+
+  function automatic void arm_ambush(bit read, int unsigned delay, logic [1:0] code);
+    if (read) ambush_read = 1'b1;
+    else ambush_write = 1'b1;
+    ambush_delay = delay;
+    ambush_response = code;
+  endfunction
+
+  // A stray that follows the handshake of a request with its ID would be a
+  // real response, so the run itself would be wrong.
+  logic failed = 1'b0;
+
+  task automatic fail(string reason);
+    if (!failed) $display("BENCH FAIL fabric: %s at %0t, core cycle %0d", reason, $time, cycle);
+    failed = 1'b1;
+    $finish;
+  endtask
+
+  function automatic bit read_open(logic [3:0] id);
+    foreach (reads[index]) begin
+      if (!reads[index].stray && reads[index].id == id) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic bit write_open(logic [3:0] id);
+    foreach (write_requests[index]) begin
+      if (write_requests[index].id == id) return 1'b1;
+    end
+    foreach (write_responses[index]) begin
+      if (!write_responses[index].stray && write_responses[index].id == id) return 1'b1;
+    end
+    return 1'b0;
   endfunction
 
   // Accepting requests and data
@@ -197,6 +251,7 @@ module acc_tb_axi_memory (
     end
     entry.due = cycle + 64'(random_delay(read_delay_min, read_delay_max));
     entry.second = 1'b0;
+    entry.stray = 1'b0;
     reads.push_back(entry);
     reads_accepted++;
   endfunction
@@ -207,7 +262,7 @@ module acc_tb_axi_memory (
       int last_index;
       write_request_t request;
       write_response_t response;
-      logic failed;
+      logic refused;
       last_index = -1;
       foreach (write_beats[index]) begin
         if (last_index < 0 && write_beats[index].last) last_index = index;
@@ -216,17 +271,17 @@ module acc_tb_axi_memory (
         return;
       end
       request = write_requests.pop_front();
-      failed = 1'b0;
+      refused = 1'b0;
       foreach (error_lines[index]) begin
         if (error_lines[index].line == request.address[47:6] && error_lines[index].write_error) begin
-          failed = 1'b1;
+          refused = 1'b1;
           response.response = error_code(error_lines[index]);
         end
       end
       for (int beat = 0; beat <= last_index; beat++) begin
         write_beat_t data_beat;
         data_beat = write_beats.pop_front();
-        if (!failed && beat < 2) begin
+        if (!refused && beat < 2) begin
           for (int word = 0; word < 4; word++) begin
             logic [47:0] address;
             logic [63:0] value;
@@ -239,9 +294,10 @@ module acc_tb_axi_memory (
           end
         end
       end
-      if (!failed) response.response = OKAY;
+      if (!refused) response.response = OKAY;
       response.id = request.id;
       response.due = cycle + 64'(random_delay(write_delay_min, write_delay_max));
+      response.stray = 1'b0;
       write_responses.push_back(response);
       writes_accepted++;
     end
@@ -257,7 +313,9 @@ module acc_tb_axi_memory (
     return ready[$urandom_range(ready.size() - 1)];
   endfunction
 
-  // Handshakes at the rising edge, from the values before it
+  // Handshakes at the rising edge, from the values before it. Responses are
+  // taken first, so that a stray meeting a request at the same edge is
+  // judged against what was open before that edge.
   always @(posedge clk) begin
     cycle <= cycle + 1;
     if (fabric_reset) begin
@@ -268,16 +326,16 @@ module acc_tb_axi_memory (
       read_current = -1;
       write_current = -1;
       write_burst_beats = 0;
+      strays_waiting_read = 0;
+      strays_waiting_write = 0;
+      ambush_read = 1'b0;
+      ambush_write = 1'b0;
     end else begin
-      if (arvalid && arready) accept_read(arid, araddr);
-      if (awvalid && awready) write_requests.push_back('{id: awid, address: awaddr});
-      if (wvalid && wready) begin
-        write_beats.push_back('{data: wdata, strobe: wstrb, last: wlast});
-        write_burst_beats = wlast ? 0 : write_burst_beats + 1;
-      end
-      commit_writes();
       if (rvalid && rready) begin
+        if (reads[read_current].stray && read_open(reads[read_current].id))
+          fail($sformatf("stray R beat on ID %0d after that ID's AR handshake", reads[read_current].id));
         if (reads[read_current].second) begin
+          if (reads[read_current].stray) strays_waiting_read--;
           reads.delete(read_current);
           read_current = -1;
         end else begin
@@ -286,8 +344,31 @@ module acc_tb_axi_memory (
         end
       end
       if (bvalid && bready) begin
+        if (write_responses[write_current].stray) begin
+          if (write_open(write_responses[write_current].id))
+            fail($sformatf("stray B on ID %0d after that ID's AW handshake", write_responses[write_current].id));
+          strays_waiting_write--;
+        end
         write_responses.delete(write_current);
         write_current = -1;
+      end
+
+      if (arvalid && arready) accept_read(arid, araddr);
+      if (awvalid && awready) write_requests.push_back('{id: awid, address: awaddr});
+      if (wvalid && wready) begin
+        write_beats.push_back('{data: wdata, strobe: wstrb, last: wlast});
+        write_burst_beats = wlast ? 0 : write_burst_beats + 1;
+      end
+      commit_writes();
+
+      // The request that an ambush waits for is held until its stray is in
+      if (ambush_read && arvalid) begin
+        ambush_read = 1'b0;
+        stray_read_response(arid, ambush_response, ambush_delay);
+      end
+      if (ambush_write && awvalid) begin
+        ambush_write = 1'b0;
+        stray_write_response(awid, ambush_response, ambush_delay);
       end
     end
   end
@@ -295,8 +376,13 @@ module acc_tb_axi_memory (
   // Outputs change between rising edges
   always @(negedge clk) begin
     logic [63:0] due [$];
-    reads_outstanding = reads.size();
-    writes_outstanding = write_requests.size() + write_responses.size();
+    bit          arready_next;
+    bit          awready_next;
+    bit          responses_held;
+    reads_outstanding = 0;
+    foreach (reads[index]) if (!reads[index].stray) reads_outstanding++;
+    writes_outstanding = write_requests.size() + write_responses.size() - strays_waiting_write;
+    write_requests_open = write_requests.size();
     burst_open = write_burst_beats != 0;
     idle = reads.size() == 0 && write_requests.size() == 0 && write_beats.size() == 0
            && write_responses.size() == 0;
@@ -308,9 +394,9 @@ module acc_tb_axi_memory (
       rvalid <= 1'b0;
       bvalid <= 1'b0;
     end else begin
-      arready <= chance(arready_percent);
-      awready <= chance(awready_percent);
-      wready <= !(hold_second_beat && burst_open) && chance(wready_percent);
+      arready_next = chance(arready_percent);
+      awready_next = chance(awready_percent);
+      wready <= !hold_write_data && !(hold_second_beat && burst_open) && chance(wready_percent);
 
       if (read_current < 0) begin
         due.delete();
@@ -341,11 +427,14 @@ module acc_tb_axi_memory (
         end
       end
 
-      if (write_current < 0 && !(hold_write_responses && write_releases == 0)) begin
+      // Held responses wait for their releases, strays never do
+      if (write_current < 0) begin
+        responses_held = hold_write_responses && write_releases == 0;
         due.delete();
-        foreach (write_responses[index]) due.push_back(write_responses[index].due);
+        foreach (write_responses[index])
+          due.push_back(responses_held && !write_responses[index].stray ? '1 : write_responses[index].due);
         write_current = pick(reorder, write_responses.size(), due);
-        if (write_current >= 0 && hold_write_responses) write_releases--;
+        if (write_current >= 0 && hold_write_responses && !write_responses[write_current].stray) write_releases--;
       end
       if (write_current >= 0) begin
         bvalid <= 1'b1;
@@ -358,6 +447,16 @@ module acc_tb_axi_memory (
           bresp <= 2'($urandom);
         end
       end
+
+      // Request channels closed while a stray waits
+      if (ambush_read || (strays_waiting_read != 0 && !(read_current >= 0 && reads[read_current].stray
+                                                        && reads[read_current].second && strays_waiting_read == 1)))
+        arready_next = 1'b0;
+      if (ambush_write || (strays_waiting_write != 0 && !(write_current >= 0 && write_responses[write_current].stray
+                                                          && strays_waiting_write == 1)))
+        awready_next = 1'b0;
+      arready <= arready_next;
+      awready <= awready_next;
     end
   end
 
