@@ -2152,6 +2152,37 @@ def run_overflow_flag():
     return program
 
 
+def run_fill_error_set():
+    """A failed fill beside the next fills of its own set, every line checked after a flush."""
+    program = Program("fill_error_set", seed=14, watchdog_us=150)
+    program.timing(read=(10, 10), write=(10, 10), reorder=False)
+
+    # Seven elements over four lines of one set, two each on the first three.
+    # The first line's fill fails on both beats, on the first beat alone, or
+    # not at all, each case in a set of its own that nothing has cached.
+    base = 0x5228F829C0
+    cases = [("both beats", 3), ("first beat", 1), ("no error", 0)]
+    for number, (name, beats) in enumerate(cases):
+        program.label(f"fill error on {name}")
+        first = base + 64 * number
+        lines = [first + 0x4000 * row for row in range(4)]
+        if beats:
+            program.error_line(lines[0], read=True, beats=beats)
+        program.descriptor(number, Descriptor(first, 0, 0x4000, 2, 4, INT64, SUM))
+        program.checkpoint_at(number, number, 0)
+        elements = [1, 2, 1, 2, 1, 2, 1]
+        program.beat(number, number, elements[:4], True, False, exact=True)
+        program.beat(number, number, elements[4:6], False, False, exact=True)
+        program.beat(number, number, elements[6:], False, True, exact=True)
+        program.wait()
+        program.ring_read(REG_STATUS)
+        program.ring_write(REG_STATUS, STATUS_AXI_READ_ERROR)
+        program.flush()
+        program.check_touched()
+        program.check_words([lines[0] + 8 * word for word in range(8)])
+    return program
+
+
 RUNS = {
     "workload": run_workload,
     "idle": run_idle,
@@ -2165,6 +2196,7 @@ RUNS = {
     "protocol": run_protocol,
     "writeback_limit": run_writeback_limit,
     "overflow_flag": run_overflow_flag,
+    "fill_error_set": run_fill_error_set,
 }
 
 
