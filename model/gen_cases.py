@@ -2183,6 +2183,74 @@ def run_fill_error_set():
     return program
 
 
+def run_stray_responses():
+    """R and B responses on the ID of a request that the fabric has not yet accepted."""
+    program = Program("stray_responses", seed=15, watchdog_us=300)
+    base = 0x00C300000000
+    every_id = range(8)
+
+    # A miss of one element with nothing else on the bus. The strays are due
+    # some cycles after its beat, or come while its AR is held, their last
+    # beat at the edge of the AR handshake.
+    program.label("stray R")
+    program.timing(read=(16, 16), write=(8, 8), reorder=False)
+    program.descriptor(0, Descriptor(base, 64, 0, 256, 1, INT64, SUM))
+    plans = [("beat", delay, [0]) for delay in range(0, 21)]
+    plans += [("beat", delay, every_id) for delay in (0, 3, 6, 9, 12)]
+    plans += [("request", delay, None) for delay in (0, 1, 2, 5)]
+    for number, (kind, delay, identifiers) in enumerate(plans):
+        code = SLVERR if number % 2 else OKAY
+        program.checkpoint_at(number, 0, number)
+        if kind == "beat":
+            program.stray_after_beat(True, identifiers, delay, code)
+        else:
+            program.stray_on_request(True, delay, code)
+        program.beat(0, number, [program.junk(40)], True, True, exact=True)
+        program.wait()
+    program.ring_read(REG_STATUS)
+    program.flush()
+    program.check_touched()
+
+    # A miss whose dirty victim goes out as an eviction, a stray B with an
+    # error due some cycles after the beat or while the eviction's AW is
+    # held, then a flush that writes back three more lines while the fabric
+    # holds the eviction's B
+    program.label("stray B")
+    program.timing(read=(8, 8), write=(8, 8), reorder=False)
+    ways = base + 0x100000
+    others = ways + 64 * 128
+    program.descriptor(1, Descriptor(ways, 0x4000, 64 - 3 * 0x4000, 3, 128, INT64, SUM))
+    program.descriptor(2, Descriptor(others, 64, 0, 128, 1, INT64, SUM))
+    plans = [("beat", delay, [0]) for delay in range(0, 23)]
+    plans += [("beat", delay, every_id) for delay in (0, 6, 12, 18)]
+    plans += [("request", delay, None) for delay in (0, 1, 3)]
+    for number, (kind, delay, identifiers) in enumerate(plans):
+        checkpoint = 4 * number
+        for way in range(3):
+            program.checkpoint_at(checkpoint + way, 1, 3 * number + way)
+        program.checkpoint_at(checkpoint + 3, 2, number)
+        program.beat(1, checkpoint, [program.junk(40)], True, True)
+        program.beat(1, checkpoint + 1, [program.junk(40)], True, True)
+        program.beat(2, checkpoint + 3, [program.junk(40)], True, True)
+        program.wait()
+        program.hold_write_responses()
+        if kind == "beat":
+            program.stray_after_beat(False, identifiers, delay, SLVERR)
+        else:
+            program.stray_on_request(False, delay, SLVERR)
+        program.beat(1, checkpoint + 2, [program.junk(40)], True, True, exact=True)
+        program.cycles(100)
+        program.flush(background=True)
+        program.cycles(200)
+        program.release_write_responses(8)
+        program.flush_wait()
+        program.hold_write_responses(False)
+        program.wait()
+        program.ring_read(REG_STATUS)
+    program.check_touched()
+    return program
+
+
 RUNS = {
     "workload": run_workload,
     "idle": run_idle,
@@ -2197,6 +2265,7 @@ RUNS = {
     "writeback_limit": run_writeback_limit,
     "overflow_flag": run_overflow_flag,
     "fill_error_set": run_fill_error_set,
+    "stray_responses": run_stray_responses,
 }
 
 
