@@ -2251,6 +2251,67 @@ def run_stray_responses():
     return program
 
 
+def run_reset_overlap():
+    """Core and ring resets that overlap briefly drain the AXI4 master, and a cold reset clears it."""
+    program = Program("reset_overlap", seed=16, watchdog_us=1500)
+    generator = program.random
+    state = {"region": 0}
+
+    def fresh_region():
+        state["region"] += 1
+        return 0x00D000000000 + state["region"] * 0x100000
+
+    def setup(region):
+        program.descriptor(0, contiguous(region, 256, FP64, SUM))
+        program.descriptor(1, contiguous(region + 0x4000, 256, INT64, SUM))
+        program.descriptor(2, contiguous(region + 0x20004, 512, FP32, SUM, rows=4))
+        program.descriptor(3, contiguous(region + 0x8000, 256, INT64, SUM))
+        for message in range(4):
+            program.checkpoint_at(message, message, 0)
+
+    # Each case makes both ways dirty in every set that a third stream then
+    # misses in, so that its misses send evictions and fills together.
+    # The fabric holds WREADY low once an AW is in, so the reset comes while a
+    # fill is outstanding and the accepted AW's first W beat waits. The
+    # stagger is (core cycles, ring cycles, core lag behind the ring).
+    cases = [
+        ("ring first, core 8 cycles", (8, 4, 1)),
+        ("ring first, core 12 cycles", (12, 4, 1)),
+        ("ring first, core 16 cycles", (16, 4, 1)),
+        ("ring first, core 20 cycles", (20, 4, 1)),
+        ("ring in the end of a core reset", (40, 4, -36)),
+        ("cold reset at the minimum", None),
+        ("cold reset of 8 ring cycles", (56, 8, 0)),
+    ]
+    for name, stagger in cases:
+        program.label(name)
+        region = fresh_region()
+        setup(region)
+        program.timing(read=(6, 12), write=(6, 12))
+        program.stream(0, 0, 64, 64, 4, FP64, seed=generator.getrandbits(32) | 1)
+        program.stream(3, 3, 64, 64, 4, INT64, seed=generator.getrandbits(32) | 1)
+        program.wait()
+        program.timing(read=(200, 300), write=(40, 80))
+        program.stream(1, 1, 64, 64, 4, INT64, seed=generator.getrandbits(32) | 1, background=True)
+        if stagger is None:
+            program.reset(True, True, 4, TRIGGER_DATA_HELD, 8, beat_in_reset=(0, 0))
+        else:
+            program.reset(True, True, 0, TRIGGER_DATA_HELD, 8, beat_in_reset=(0, 0), stagger=stagger)
+        program.wait_ready()
+        program.wait()
+        program.ring_read(REG_STATUS)
+
+        # Traffic and host memory after the reset
+        program.timing(read=(6, 20), write=(6, 20), gaps=10)
+        setup(region + 0x40000)
+        program.stream(0, 0, 16, 4, 4, FP64, seed=generator.getrandbits(32) | 1)
+        program.stream(2, 2, 32, 8, 8, FP32, seed=generator.getrandbits(32) | 1)
+        program.wait()
+        program.flush()
+        program.check_touched()
+    return program
+
+
 RUNS = {
     "workload": run_workload,
     "idle": run_idle,
@@ -2266,6 +2327,7 @@ RUNS = {
     "overflow_flag": run_overflow_flag,
     "fill_error_set": run_fill_error_set,
     "stray_responses": run_stray_responses,
+    "reset_overlap": run_reset_overlap,
 }
 
 
