@@ -2312,6 +2312,44 @@ def run_reset_overlap():
     return program
 
 
+def run_split_words():
+    """Contiguous FP32 packets whose boundaries split an 8-byte word, at full rate."""
+    program = Program("split_words", seed=17, watchdog_us=200)
+    program.timing(read=(10, 20), write=(10, 20), noisy=False)
+    base = 0x00E400000000
+
+    # 4096 floats from 4 mod 8 in packets of 128, and 4064 from 0 mod 8 in
+    # packets of 127, each packet from its own checkpoint and eight floats a
+    # beat. Every boundary then falls inside a word. The first pass brings
+    # the lines in, and the window of the second skips its first packet and
+    # spans thirty packets.
+    arrays = [
+        ("split_fp32_4_mod_8", base + 4, 4096, 128, 0),
+        ("split_fp32_0_mod_8", base + 0x8000, 4064, 127, 32),
+    ]
+    for message, (name, address, count, per_packet, first) in enumerate(arrays):
+        program.label(name)
+        program.fill(address & ~63, count // 2 + 8, FP32, seed=0x5A + message)
+        program.descriptor(message, contiguous(address, count, FP32, SUM))
+        packets = count // per_packet
+        for packet in range(packets):
+            program.checkpoint_at(first + packet, message, per_packet * packet)
+        beats = packets * 16
+        last_count = per_packet - 8 * 15
+        program.stream(message, first, beats, 16, 8, FP32, seed=0x6100 + message, last_count=last_count,
+                       checkpoint_each=True)
+        program.wait()
+        program.measure(name, 16, 16 + 480, rate=7.92)
+        program.stream(message, first, beats, 16, 8, FP32, seed=0x6200 + message, exact=True,
+                       last_count=last_count, checkpoint_each=True)
+        program.wait()
+    program.lanes_figure()
+    program.flush()
+    for _, address, count, _, _ in arrays:
+        program.check(address & ~7, 4 * count + 8)
+    return program
+
+
 RUNS = {
     "workload": run_workload,
     "idle": run_idle,
@@ -2328,6 +2366,7 @@ RUNS = {
     "fill_error_set": run_fill_error_set,
     "stray_responses": run_stray_responses,
     "reset_overlap": run_reset_overlap,
+    "split_words": run_split_words,
 }
 
 
