@@ -2171,13 +2171,17 @@ def run_fill_error_set():
         program.descriptor(number, Descriptor(first, 0, 0x4000, 2, 4, INT64, SUM))
         program.checkpoint_at(number, number, 0)
         elements = [1, 2, 1, 2, 1, 2, 1]
+        program.traffic_mark()
         program.beat(number, number, elements[:4], True, False, exact=True)
         program.beat(number, number, elements[4:6], False, False, exact=True)
         program.beat(number, number, elements[6:], False, True, exact=True)
         program.wait()
         program.ring_read(REG_STATUS)
         program.ring_write(REG_STATUS, STATUS_AXI_READ_ERROR)
+
+        # One fill of each line, and a write-back of every line but a failed one
         program.flush()
+        program.traffic_expect(name, 4, 3 if beats else 4)
         program.check_touched()
         program.check_words([lines[0] + 8 * word for word in range(8)])
     return program
