@@ -58,7 +58,10 @@ PROGRAM_WORDS = 32768
 # Revision the model predicts, set from the command line
 revision = "A0"
 
-TRIGGER_NOW, TRIGGER_WRITE_BACK, TRIGGER_RING, TRIGGER_IN_FLIGHT, TRIGGER_RANDOM = range(5)
+TRIGGER_NOW, TRIGGER_WRITE_BACK, TRIGGER_RING, TRIGGER_IN_FLIGHT, TRIGGER_RANDOM, TRIGGER_DATA_HELD = range(6)
+
+# AXI4 response codes
+OKAY, SLVERR = 0, 2
 
 
 def text_bits(text):
@@ -214,25 +217,33 @@ class Program:
             self.beat(message, checkpoint, chunk, index == 0, index == len(chunks) - 1,
                       gap=gap if index else 0, exact=exact)
 
-    def stream(self, message, checkpoint, beats, per_packet, count, kind, seed, background=False, exact=False):
-        """Beats whose elements come from the shared generator, in packets from one checkpoint."""
+    def stream(self, message, checkpoint, beats, per_packet, count, kind, seed, background=False, exact=False,
+               last_count=None, checkpoint_each=False):
+        """Beats whose elements come from the shared generator, in packets from one checkpoint, or
+        from one checkpoint each, numbered on from the first. A packet's last beat may carry fewer."""
         assert beats % per_packet == 0
         prng = Prng(seed)
         size = 8 if kind in (FP64, INT64) else 4
+        if last_count is None:
+            last_count = count
         records = set()
         for beat in range(beats):
-            data = 0
-            for index in range(count):
-                data |= prng.element(kind) << (8 * size * index)
             first = beat % per_packet == 0
             last = beat % per_packet == per_packet - 1
-            record = self.model.beat(header(message, checkpoint, int(first), int(last), count), data)
+            elements = last_count if last else count
+            data = 0
+            for index in range(elements):
+                data |= prng.element(kind) << (8 * size * index)
+            index = checkpoint + beat // per_packet if checkpoint_each else checkpoint
+            record = self.model.beat(header(message, index, int(first), int(last), elements), data)
             if last:
-                records.add(record)
+                assert record & 0xFF == index
+                records.add(record & ~0xFF)
         assert len(records) == 1, "stream packets must complete alike"
         a = (beats | per_packet << 16 | message << 32 | checkpoint << 38 | count << 46 | kind << 50
              | int(background) << 53 | int(exact) << 54)
-        self.emit(OP_STREAM, a=a, b=seed, c=records.pop())
+        data = (last_count if last_count != count else 0) | int(checkpoint_each) << 4
+        self.emit(OP_STREAM, a=a, b=seed, c=records.pop() | checkpoint, data=data)
 
     def measure(self, name, start, end, rate=0.0):
         """A throughput window over beats [start, end) of the next stream, with
@@ -314,8 +325,19 @@ class Program:
     def clear_error_lines(self):
         self.emit(OP_ERROR_LINE, b=1 << 4)
 
-    def stray(self, read, identifier):
-        self.emit(OP_STRAY, a=int(read) | identifier << 8)
+    def stray(self, read, identifier, code=OKAY):
+        self.emit(OP_STRAY, a=int(read) | code << 4 | identifier << 8)
+
+    def stray_after_beat(self, read, identifiers, delay, code=OKAY):
+        """Stray responses on each of the IDs, due this many cycles after the
+        next beat is taken. The request channel waits until they are in."""
+        mask = sum(1 << identifier for identifier in identifiers)
+        self.emit(OP_STRAY, a=int(read) | 1 << 1 | code << 4 | delay << 16, b=mask)
+
+    def stray_on_request(self, read, delay, code=OKAY):
+        """A stray on the ID of the next request, due this many cycles after
+        that request is presented, which waits until the stray is in."""
+        self.emit(OP_STRAY, a=int(read) | 1 << 2 | code << 4 | delay << 16)
 
     # write-back limit
 
@@ -338,16 +360,25 @@ class Program:
 
     # resets
 
-    def reset(self, core, ring, length, trigger=TRIGGER_NOW, delay=0, beat_in_reset=None, ring_access=None):
-        """A reset. beat_in_reset is (message, checkpoint), a one-beat packet queued during the reset."""
+    def reset(self, core, ring, length, trigger=TRIGGER_NOW, delay=0, beat_in_reset=None, ring_access=None,
+              stagger=None):
+        """A reset. beat_in_reset is (message, checkpoint), a one-beat packet queued during the reset.
+        stagger is (core cycles, ring cycles, core lag in core cycles) for both resets with lengths
+        of their own, the core reset falling that many core cycles after the ring reset."""
         a = int(core) | int(ring) << 1 | length << 2 | trigger << 18 | delay << 22 | (beat_in_reset is not None) << 38
         c = 0
         b = 0
+        data = 0
         if ring_access is not None:
-            code, address, data = ring_access
+            code, address, value = ring_access
             c = address | code << 16
-            b = data
-        self.emit(OP_RESET, a=a, b=b, c=c)
+            b = value
+        if stagger is not None:
+            core_cycles, ring_cycles, lag = stagger
+            assert core and ring
+            a |= 1 << 39
+            data = core_cycles | ring_cycles << 16 | (lag & 0xFFFF) << 32
+        self.emit(OP_RESET, a=a, b=b, c=c, data=data)
         if core:
             self.model.core_reset()
         if beat_in_reset is not None:
@@ -2120,6 +2151,209 @@ def run_overflow_flag():
     program.check_touched()
     return program
 
+
+def run_fill_error_set():
+    """A failed fill beside the next fills of its own set, every line checked after a flush."""
+    program = Program("fill_error_set", seed=14, watchdog_us=150)
+    program.timing(read=(10, 10), write=(10, 10), reorder=False)
+
+    # Seven elements over four lines of one set, two each on the first three.
+    # The first line's fill fails on both beats, on the first beat alone, or
+    # not at all, each case in a set of its own that nothing has cached.
+    base = 0x5228F829C0
+    cases = [("both beats", 3), ("first beat", 1), ("no error", 0)]
+    for number, (name, beats) in enumerate(cases):
+        program.label(f"fill error on {name}")
+        first = base + 64 * number
+        lines = [first + 0x4000 * row for row in range(4)]
+        if beats:
+            program.error_line(lines[0], read=True, beats=beats)
+        program.descriptor(number, Descriptor(first, 0, 0x4000, 2, 4, INT64, SUM))
+        program.checkpoint_at(number, number, 0)
+        elements = [1, 2, 1, 2, 1, 2, 1]
+        program.traffic_mark()
+        program.beat(number, number, elements[:4], True, False, exact=True)
+        program.beat(number, number, elements[4:6], False, False, exact=True)
+        program.beat(number, number, elements[6:], False, True, exact=True)
+        program.wait()
+        program.ring_read(REG_STATUS)
+        program.ring_write(REG_STATUS, STATUS_AXI_READ_ERROR)
+
+        # One fill of each line, and a write-back of every line but a failed one
+        program.flush()
+        program.traffic_expect(name, 4, 3 if beats else 4)
+        program.check_touched()
+        program.check_words([lines[0] + 8 * word for word in range(8)])
+    return program
+
+
+def run_stray_responses():
+    """R and B responses on the ID of a request that the fabric has not yet accepted."""
+    program = Program("stray_responses", seed=15, watchdog_us=300)
+    base = 0x00C300000000
+    every_id = range(8)
+
+    # A miss of one element with nothing else on the bus. The strays are due
+    # some cycles after its beat, or come while its AR is held, their last
+    # beat at the edge of the AR handshake.
+    program.label("stray R")
+    program.timing(read=(16, 16), write=(8, 8), reorder=False)
+    program.descriptor(0, Descriptor(base, 64, 0, 256, 1, INT64, SUM))
+    plans = [("beat", delay, [0]) for delay in range(0, 21)]
+    plans += [("beat", delay, every_id) for delay in (0, 3, 6, 9, 12)]
+    plans += [("request", delay, None) for delay in (0, 1, 2, 5)]
+    for number, (kind, delay, identifiers) in enumerate(plans):
+        code = SLVERR if number % 2 else OKAY
+        program.checkpoint_at(number, 0, number)
+        if kind == "beat":
+            program.stray_after_beat(True, identifiers, delay, code)
+        else:
+            program.stray_on_request(True, delay, code)
+        program.beat(0, number, [program.junk(40)], True, True, exact=True)
+        program.wait()
+    program.ring_read(REG_STATUS)
+    program.flush()
+    program.check_touched()
+
+    # A miss whose dirty victim goes out as an eviction, a stray B with an
+    # error due some cycles after the beat or while the eviction's AW is
+    # held, then a flush that writes back three more lines while the fabric
+    # holds the eviction's B
+    program.label("stray B")
+    program.timing(read=(8, 8), write=(8, 8), reorder=False)
+    ways = base + 0x100000
+    others = ways + 64 * 128
+    program.descriptor(1, Descriptor(ways, 0x4000, 64 - 3 * 0x4000, 3, 128, INT64, SUM))
+    program.descriptor(2, Descriptor(others, 64, 0, 128, 1, INT64, SUM))
+    plans = [("beat", delay, [0]) for delay in range(0, 23)]
+    plans += [("beat", delay, every_id) for delay in (0, 6, 12, 18)]
+    plans += [("request", delay, None) for delay in (0, 1, 3)]
+    for number, (kind, delay, identifiers) in enumerate(plans):
+        checkpoint = 4 * number
+        for way in range(3):
+            program.checkpoint_at(checkpoint + way, 1, 3 * number + way)
+        program.checkpoint_at(checkpoint + 3, 2, number)
+        program.beat(1, checkpoint, [program.junk(40)], True, True)
+        program.beat(1, checkpoint + 1, [program.junk(40)], True, True)
+        program.beat(2, checkpoint + 3, [program.junk(40)], True, True)
+        program.wait()
+        program.hold_write_responses()
+        if kind == "beat":
+            program.stray_after_beat(False, identifiers, delay, SLVERR)
+        else:
+            program.stray_on_request(False, delay, SLVERR)
+        program.beat(1, checkpoint + 2, [program.junk(40)], True, True, exact=True)
+        program.cycles(100)
+        program.flush(background=True)
+        program.cycles(200)
+        program.release_write_responses(8)
+        program.flush_wait()
+        program.hold_write_responses(False)
+        program.wait()
+        program.ring_read(REG_STATUS)
+    program.check_touched()
+    return program
+
+
+def run_reset_overlap():
+    """Core and ring resets that overlap briefly drain the AXI4 master, and a cold reset clears it."""
+    program = Program("reset_overlap", seed=16, watchdog_us=1500)
+    generator = program.random
+    state = {"region": 0}
+
+    def fresh_region():
+        state["region"] += 1
+        return 0x00D000000000 + state["region"] * 0x100000
+
+    def setup(region):
+        program.descriptor(0, contiguous(region, 256, FP64, SUM))
+        program.descriptor(1, contiguous(region + 0x4000, 256, INT64, SUM))
+        program.descriptor(2, contiguous(region + 0x20004, 512, FP32, SUM, rows=4))
+        program.descriptor(3, contiguous(region + 0x8000, 256, INT64, SUM))
+        for message in range(4):
+            program.checkpoint_at(message, message, 0)
+
+    # Each case makes both ways dirty in every set that a third stream then
+    # misses in, so that its misses send evictions and fills together.
+    # The fabric holds WREADY low once an AW is in, so the reset comes while a
+    # fill is outstanding and the accepted AW's first W beat waits. The
+    # stagger is (core cycles, ring cycles, core lag behind the ring).
+    cases = [
+        ("ring first, core 8 cycles", (8, 4, 1)),
+        ("ring first, core 12 cycles", (12, 4, 1)),
+        ("ring first, core 16 cycles", (16, 4, 1)),
+        ("ring first, core 20 cycles", (20, 4, 1)),
+        ("ring in the end of a core reset", (40, 4, -36)),
+        ("cold reset at the minimum", None),
+        ("cold reset of 8 ring cycles", (56, 8, 0)),
+    ]
+    for name, stagger in cases:
+        program.label(name)
+        region = fresh_region()
+        setup(region)
+        program.timing(read=(6, 12), write=(6, 12))
+        program.stream(0, 0, 64, 64, 4, FP64, seed=generator.getrandbits(32) | 1)
+        program.stream(3, 3, 64, 64, 4, INT64, seed=generator.getrandbits(32) | 1)
+        program.wait()
+        program.timing(read=(200, 300), write=(40, 80))
+        program.stream(1, 1, 64, 64, 4, INT64, seed=generator.getrandbits(32) | 1, background=True)
+        if stagger is None:
+            program.reset(True, True, 4, TRIGGER_DATA_HELD, 8, beat_in_reset=(0, 0))
+        else:
+            program.reset(True, True, 0, TRIGGER_DATA_HELD, 8, beat_in_reset=(0, 0), stagger=stagger)
+        program.wait_ready()
+        program.wait()
+        program.ring_read(REG_STATUS)
+
+        # Traffic and host memory after the reset
+        program.timing(read=(6, 20), write=(6, 20), gaps=10)
+        setup(region + 0x40000)
+        program.stream(0, 0, 16, 4, 4, FP64, seed=generator.getrandbits(32) | 1)
+        program.stream(2, 2, 32, 8, 8, FP32, seed=generator.getrandbits(32) | 1)
+        program.wait()
+        program.flush()
+        program.check_touched()
+    return program
+
+
+def run_split_words():
+    """Contiguous FP32 packets whose boundaries split an 8-byte word, at full rate."""
+    program = Program("split_words", seed=17, watchdog_us=200)
+    program.timing(read=(10, 20), write=(10, 20), noisy=False)
+    base = 0x00E400000000
+
+    # 4096 floats from 4 mod 8 in packets of 128, and 4064 from 0 mod 8 in
+    # packets of 127, each packet from its own checkpoint and eight floats a
+    # beat. Every boundary then falls inside a word. The first pass brings
+    # the lines in, and the window of the second skips its first packet and
+    # spans thirty packets.
+    arrays = [
+        ("split_fp32_4_mod_8", base + 4, 4096, 128, 0),
+        ("split_fp32_0_mod_8", base + 0x8000, 4064, 127, 32),
+    ]
+    for message, (name, address, count, per_packet, first) in enumerate(arrays):
+        program.label(name)
+        program.fill(address & ~63, count // 2 + 8, FP32, seed=0x5A + message)
+        program.descriptor(message, contiguous(address, count, FP32, SUM))
+        packets = count // per_packet
+        for packet in range(packets):
+            program.checkpoint_at(first + packet, message, per_packet * packet)
+        beats = packets * 16
+        last_count = per_packet - 8 * 15
+        program.stream(message, first, beats, 16, 8, FP32, seed=0x6100 + message, last_count=last_count,
+                       checkpoint_each=True)
+        program.wait()
+        program.measure(name, 16, 16 + 480, rate=7.92)
+        program.stream(message, first, beats, 16, 8, FP32, seed=0x6200 + message, exact=True,
+                       last_count=last_count, checkpoint_each=True)
+        program.wait()
+    program.lanes_figure()
+    program.flush()
+    for _, address, count, _, _ in arrays:
+        program.check(address & ~7, 4 * count + 8)
+    return program
+
+
 RUNS = {
     "workload": run_workload,
     "idle": run_idle,
@@ -2133,6 +2367,10 @@ RUNS = {
     "protocol": run_protocol,
     "writeback_limit": run_writeback_limit,
     "overflow_flag": run_overflow_flag,
+    "fill_error_set": run_fill_error_set,
+    "stray_responses": run_stray_responses,
+    "reset_overlap": run_reset_overlap,
+    "split_words": run_split_words,
 }
 
 
