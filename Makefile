@@ -14,7 +14,7 @@ include $(sort $(wildcard mk/*.mk))
 
 help:
 	@echo "make test       the sign-off command's lock, design, bench, mutants and coverage checks on the RTL"
-	@echo "make bench      the bench's eighteen runs on the RTL, with their figures"
+	@echo "make bench      the bench's fourteen runs on the RTL, with their figures"
 	@echo "make unit       the unit benches of the RTL blocks"
 	@echo "make ci         everything CI runs: unit, test, the flow through global placement,"
 	@echo "                the floorplan check and the early sign-off, the last three beside the rest"

@@ -76,13 +76,7 @@
       "+test=flush",
       "+test=protocol",
       "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=writeback_limit",
-      "+test=overflow_flag",
-      "+test=fill_error_set",
-      "+test=stray_responses",
-      "+test=reset_overlap",
-      "+test=split_words"
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/interface.rst",

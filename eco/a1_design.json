@@ -76,11 +76,7 @@
       "+test=protocol +cases=build/a1/cases",
       "+test=random +seed=1 +cases=build/a1/cases",
       "+test=writeback_limit +cases=build/a1/cases",
-      "+test=overflow_flag +cases=build/a1/cases",
-      "+test=fill_error_set +cases=build/a1/cases",
-      "+test=stray_responses +cases=build/a1/cases",
-      "+test=reset_overlap +cases=build/a1/cases",
-      "+test=split_words +cases=build/a1/cases"
+      "+test=overflow_flag +cases=build/a1/cases"
     ]
   },
   "spec": "doc/interface.rst",

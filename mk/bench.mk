@@ -27,7 +27,7 @@ endif
 # One run a word, its plusargs joined by commas
 BENCH_RUNS = test=workload test=idle test=misses test=dependents test=types test=errors test=registers \
 	test=resets test=flush test=protocol test=random,seed=1 test=random,seed=2 test=writeback_limit \
-	test=overflow_flag test=fill_error_set test=stray_responses test=reset_overlap test=split_words
+	test=overflow_flag
 
 .PHONY: cases bench
 

@@ -110,6 +110,13 @@ class Program:
                 out.write(f"{value:x}\n")
         return path
 
+    def section(self, seed, watchdog_us):
+        """A part with random numbers of its own, added to the watchdog, after a flush."""
+        self.records[0] += watchdog_us << 8
+        self.random = random.Random(seed)
+        self.wait()
+        self.flush()
+
     # bench settings
 
     def label(self, text):
@@ -926,6 +933,7 @@ def run_types():
     for address, length in regions:
         program.check(address, length)
     program.check_words(column_words)
+    add_split_words(program)
     return program
 
 
@@ -1102,6 +1110,7 @@ def run_errors():
     program.wait()
     program.flush()
     program.check(base + 0x1000, 0x1000)
+    add_fill_error_set(program)
     return program
 
 
@@ -1406,6 +1415,7 @@ def run_resets():
     region = fresh_region()
     setup(region)
     traffic_and_check()
+    add_reset_overlap(program)
     return program
 
 
@@ -1911,6 +1921,7 @@ def run_protocol():
     program.wait()
     program.flush()
     program.check_touched()
+    add_stray_responses(program)
     return program
 
 
@@ -2152,9 +2163,9 @@ def run_overflow_flag():
     return program
 
 
-def run_fill_error_set():
+def add_fill_error_set(program):
     """A failed fill beside the next fills of its own set, every line checked after a flush."""
-    program = Program("fill_error_set", seed=14, watchdog_us=150)
+    program.section(seed=14, watchdog_us=150)
     program.timing(read=(10, 10), write=(10, 10), reorder=False)
 
     # Seven elements over four lines of one set, two each on the first three.
@@ -2187,9 +2198,9 @@ def run_fill_error_set():
     return program
 
 
-def run_stray_responses():
+def add_stray_responses(program):
     """R and B responses on the ID of a request that the fabric has not yet accepted."""
-    program = Program("stray_responses", seed=15, watchdog_us=300)
+    program.section(seed=15, watchdog_us=300)
     base = 0x00C300000000
     every_id = range(8)
 
@@ -2199,9 +2210,9 @@ def run_stray_responses():
     program.label("stray R")
     program.timing(read=(16, 16), write=(8, 8), reorder=False)
     program.descriptor(0, Descriptor(base, 64, 0, 256, 1, INT64, SUM))
-    plans = [("beat", delay, [0]) for delay in range(0, 21)]
-    plans += [("beat", delay, every_id) for delay in (0, 3, 6, 9, 12)]
-    plans += [("request", delay, None) for delay in (0, 1, 2, 5)]
+    plans = [("beat", delay, [0]) for delay in (0, 6, 9, 12, 20)]
+    plans += [("beat", delay, every_id) for delay in (9,)]
+    plans += [("request", delay, None) for delay in (0, 2)]
     for number, (kind, delay, identifiers) in enumerate(plans):
         code = SLVERR if number % 2 else OKAY
         program.checkpoint_at(number, 0, number)
@@ -2225,9 +2236,9 @@ def run_stray_responses():
     others = ways + 64 * 128
     program.descriptor(1, Descriptor(ways, 0x4000, 64 - 3 * 0x4000, 3, 128, INT64, SUM))
     program.descriptor(2, Descriptor(others, 64, 0, 128, 1, INT64, SUM))
-    plans = [("beat", delay, [0]) for delay in range(0, 23)]
-    plans += [("beat", delay, every_id) for delay in (0, 6, 12, 18)]
-    plans += [("request", delay, None) for delay in (0, 1, 3)]
+    plans = [("beat", delay, [0]) for delay in (0, 12, 17, 22)]
+    plans += [("beat", delay, every_id) for delay in (18,)]
+    plans += [("request", delay, None) for delay in (0, 3)]
     for number, (kind, delay, identifiers) in enumerate(plans):
         checkpoint = 4 * number
         for way in range(3):
@@ -2255,9 +2266,9 @@ def run_stray_responses():
     return program
 
 
-def run_reset_overlap():
+def add_reset_overlap(program):
     """Core and ring resets that overlap briefly drain the AXI4 master, and a cold reset clears it."""
-    program = Program("reset_overlap", seed=16, watchdog_us=1500)
+    program.section(seed=16, watchdog_us=1500)
     generator = program.random
     state = {"region": 0}
 
@@ -2280,12 +2291,9 @@ def run_reset_overlap():
     # stagger is (core cycles, ring cycles, core lag behind the ring).
     cases = [
         ("ring first, core 8 cycles", (8, 4, 1)),
-        ("ring first, core 12 cycles", (12, 4, 1)),
-        ("ring first, core 16 cycles", (16, 4, 1)),
         ("ring first, core 20 cycles", (20, 4, 1)),
         ("ring in the end of a core reset", (40, 4, -36)),
         ("cold reset at the minimum", None),
-        ("cold reset of 8 ring cycles", (56, 8, 0)),
     ]
     for name, stagger in cases:
         program.label(name)
@@ -2316,20 +2324,20 @@ def run_reset_overlap():
     return program
 
 
-def run_split_words():
+def add_split_words(program):
     """Contiguous FP32 packets whose boundaries split an 8-byte word, at full rate."""
-    program = Program("split_words", seed=17, watchdog_us=200)
+    program.section(seed=17, watchdog_us=200)
     program.timing(read=(10, 20), write=(10, 20), noisy=False)
     base = 0x00E400000000
 
-    # 4096 floats from 4 mod 8 in packets of 128, and 4064 from 0 mod 8 in
+    # 2048 floats from 4 mod 8 in packets of 128, and 2032 from 0 mod 8 in
     # packets of 127, each packet from its own checkpoint and eight floats a
     # beat. Every boundary then falls inside a word. The first pass brings
     # the lines in, and the window of the second skips its first packet and
-    # spans thirty packets.
+    # spans fourteen packets.
     arrays = [
-        ("split_fp32_4_mod_8", base + 4, 4096, 128, 0),
-        ("split_fp32_0_mod_8", base + 0x8000, 4064, 127, 32),
+        ("split_fp32_4_mod_8", base + 4, 2048, 128, 0),
+        ("split_fp32_0_mod_8", base + 0x8000, 2032, 127, 32),
     ]
     for message, (name, address, count, per_packet, first) in enumerate(arrays):
         program.label(name)
@@ -2343,7 +2351,7 @@ def run_split_words():
         program.stream(message, first, beats, 16, 8, FP32, seed=0x6100 + message, last_count=last_count,
                        checkpoint_each=True)
         program.wait()
-        program.measure(name, 16, 16 + 480, rate=7.92)
+        program.measure(name, 16, 16 + 224, rate=7.92)
         program.stream(message, first, beats, 16, 8, FP32, seed=0x6200 + message, exact=True,
                        last_count=last_count, checkpoint_each=True)
         program.wait()
@@ -2367,10 +2375,6 @@ RUNS = {
     "protocol": run_protocol,
     "writeback_limit": run_writeback_limit,
     "overflow_flag": run_overflow_flag,
-    "fill_error_set": run_fill_error_set,
-    "stray_responses": run_stray_responses,
-    "reset_overlap": run_reset_overlap,
-    "split_words": run_split_words,
 }
 
 

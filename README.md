@@ -69,7 +69,7 @@ Open (`signoff/pending` lists each with its figure and cause):
 | Command | What it does |
 |---|---|
 | `make test` | the test command: `signoff run --only lock,design,bench,mutants,coverage` on the RTL |
-| `make bench` | the bench's eighteen runs on the RTL with their figures (Verilator) |
+| `make bench` | the bench's fourteen runs on the RTL with their figures (Verilator) |
 | `make unit` | the unit benches of the lane, front end, cache core, miss handling and ring |
 | `make ci` | everything CI runs (`.ci/run`): the above, and beside them the flow through global placement, the floorplan check and `signoff run --early` |
 | `make model` | the Murphi protocol models and the bank-map enumeration (outside CI) |
