@@ -342,9 +342,9 @@ Resets
      - The ring master sends nothing while ``ring_rst_n`` is low and for three ``ring_clk`` cycles after it rises. The next node can still see up to three words from ``ring_out`` in the first three ``ring_clk`` cycles of the reset, at power-up with any content.
    * - both together
      - 28 ``core_clk`` and 4 ``ring_clk`` cycles (32 ns), overlapping
-     - A cold reset. The chip must reset the host fabric with it, because the AXI4 master and its trackers are cleared without a drain from cycle 28 at the latest, counting the ``core_clk`` cycle in which the later of the two resets falls as cycle 0.
+     - A cold reset. The chip must reset the host fabric with it, because the AXI4 master and its trackers are cleared without a drain in cycle 27 or 28, counting the ``core_clk`` cycle in which the later of the two resets falls as cycle 0. Before that the master drains, so ``m_axi_arvalid``, ``m_axi_awvalid`` and ``m_axi_wvalid`` can be high in the fabric's reset, which must therefore cover cycles 27 and 28.
 
-At power-up the chip applies the cold reset with both clocks running, and the two resets may be released in either order. Two resets that are low together for 20 ``core_clk`` cycles or fewer, such as a core reset that falls near the end of a ring reset, are not a cold reset. The master then drains as for a core reset alone, so the host fabric must keep running and must not be reset. An overlap of 21 to 27 ``core_clk`` cycles must be avoided, because the synchronisers leave it open whether the master drains or is cleared. ``in_ready`` and ``cpl_valid`` are low while the logic behind them is in reset.
+At power-up the chip applies the cold reset with both clocks running, and the two resets may be released in either order. Two resets that are low together for 20 ``core_clk`` cycles or fewer, such as a core reset that falls near the end of a ring reset, are not a cold reset. The master then drains as for a core reset alone, so the host fabric must keep running and must not be reset. Any longer overlap is a cold reset, with the fabric reset too. Note that a ring reset of its minimum length is already 28 core cycles long, so a ring reset that lies wholly inside a core reset is a cold reset, and the chip must either reset the fabric with it or keep the core reset out of all but 20 cycles of the ring reset. An overlap of 21 to 27 ``core_clk`` cycles must be avoided, because the synchronisers leave it open whether the master drains or is cleared. ``in_ready`` and ``cpl_valid`` are low while the logic behind them is in reset.
 
 Scan
 ----

@@ -274,7 +274,7 @@ The cache holds 512 lines of 64 bytes in 256 sets of two ways. A line's tag is a
    * - ``wstrb``
      - all ones, except during a core reset drain
 
-The first beat of a burst carries bytes 0 to 31 of the line. At most eight fills and eight write-backs are outstanding. Responses of different IDs may return in any order. The engine may hold ``rready`` low while a fill beat waits for its cache banks, and it always accepts B responses. An R or B response with an ID that has nothing outstanding is accepted and ignored.
+The first beat of a burst carries bytes 0 to 31 of the line. At most eight fills and eight write-backs are outstanding. Responses of different IDs may return in any order. The engine may hold ``rready`` low while a fill beat waits for its cache banks, and it always accepts B responses. An R or B response counts only if the AR or AW handshake of its ID took place at an earlier edge and the burst has not yet had its last R beat or its B. Any other R or B is accepted and ignored, and it changes no tracker, status bit or completion.
 
 The engine keeps these ordering rules on the bus.
 
@@ -283,7 +283,7 @@ The engine keeps these ordering rules on the bus.
 * W beats follow the order of their AW requests.
 * ``in_ready`` is low while eight write-backs are outstanding (six in revision A1, below).
 
-An error response (SLVERR or DECERR) on either beat of a fill leaves the line invalid, so it is never written back. It drops the elements of that line that waited for the fill and sets the fill error bit of their packets' completions. Elements of other lines are applied, and a later element of the same line fills it again. An error response on a write-back sets the sticky ``AXI_WRITE_ERROR`` status bit and records the line address in ``ERROR_ADDRESS``. Every flush completion carries the write-back error bit until software clears ``AXI_WRITE_ERROR``, because the lost data may belong to a line that a later flush no longer finds dirty.
+An error response (SLVERR or DECERR) on either beat of a fill leaves the line invalid, so it is never written back. The line stays allocated until the fill's second beat, and then the elements of that line that wait in the lookup stage (at most one group of ``LANES`` 8-byte words, the earliest elements of that line) are dropped, and the fill error bit is set in their packets' completions. Elements of other lines are applied, and every later element of the same line fills it again. An error response on a write-back sets the sticky ``AXI_WRITE_ERROR`` status bit and records the line address in ``ERROR_ADDRESS``. Every flush completion carries the write-back error bit until software clears ``AXI_WRITE_ERROR``, because the lost data may belong to a line that a later flush no longer finds dirty.
 
 Flush
 -----
@@ -392,7 +392,7 @@ Other patterns run slower.
 * Rows with a gap between them can place two words of one group on one bank, and such a group takes two cycles. Only contiguous messages are sure to meet the bank condition.
 * A miss stops issue until its fill returns, so a cold contiguous stream moves one line per fill round trip (0.2 bytes per cycle at a 300-cycle round trip).
 
-Counting from cycle 0, in which a beat sits in the ingress register, a hit is written into its cache bank in cycle 12, or in cycle 13 when one half of its 8-byte word waited for the next beat.
+Counting from cycle 0, in which a beat sits in the ingress register, a hit is written into its cache bank in cycle 12, or in cycle 13 when one half of its 8-byte word waited for the next beat. The next beat can be the first beat of the next packet, when that packet continues the walk where the last one stopped with the same type and operation (the two halves then count in their own packets' completions).
 
 Resets
 ------
@@ -414,7 +414,7 @@ Each reset input is synchronised, assertion and release alike, into every clock 
      - Clears the ring node and the core's end of the register handshake. A register access in progress is abandoned, and its write may or may not have taken effect. An answer that was ready less than two ``ring_clk`` cycles before the reset may still leave. The node sees the reset through two flip-flops, so ``ring_out_valid`` can still be high in the first three ``ring_clk`` cycles of a reset, with such an answer or, at power-up, any word. The core keeps running. The ring master sends nothing while ``ring_rst_n`` is low and for three ``ring_clk`` cycles after it rises.
    * - both together
      - 28 ``core_clk`` and 4 ``ring_clk`` cycles, overlapping
-     - A cold reset, which the chip applies to the host fabric as well. Each reset acts as it does alone, except that the AXI4 master and its trackers are cleared without a drain. Counting the ``core_clk`` cycle in which the later of the two falls as cycle 0, the master is cleared from cycle 28 at the latest, as long as both are still low. Until then the core reset drains it as it does alone.
+     - A cold reset, which the chip applies to the host fabric as well. Each reset acts as it does alone, except that the AXI4 master and its trackers are cleared without a drain. Counting the ``core_clk`` cycle in which the later of the two falls as cycle 0, the master is cleared in cycle 27 or 28 (``m_axi_arvalid``, ``m_axi_awvalid`` and ``m_axi_wvalid`` are 0 from then on), as long as both are still low. Until then the core reset drains it as it does alone, so a VALID can still be high in the first 28 cycles of a cold reset.
 
 During a drain the AXI4 master issues no new request. Every VALID that is high keeps its payload until it is accepted. Every AW already accepted gets its W beats: a beat already presented keeps its data and strobes, and the beats not yet presented are sent with ``wstrb`` 0. R and B responses are accepted and dropped until nothing is outstanding. Only then is the rest of the core released.
 

@@ -166,7 +166,7 @@ Clocks, resets and modes
 
 Every flop uses a synchronous reset, because ASAP7's scan flops have no asynchronous reset. Each reset input is therefore synchronised, assertion and release alike, by an ``acc_sync`` into each domain that uses it. A synchroniser that only released synchronously would let an asynchronous assertion reach flops through their D inputs, so that in one cycle some flops (say the AW register) would still load while others (the tracker that should record it) were already reset.
 
-The core end of the handshake is reset by the ring reset, synchronised into ``core_clk``, so a core reset can never turn a pending read into a false good answer. During a core reset that end answers every request with the error code. A core reset alone holds the rest of the core in reset until the AXI4 master has drained. Both resets asserted together for at least 28 ``core_clk`` cycles are a cold reset, which the chip also applies to the host fabric. A counter in ``acc_reset`` counts the cycles in which both synchronised resets are low and clears the trackers without a drain once it reaches 24, which is cycle 27 or 28 after the later reset falls. A shorter overlap, such as a port reset by the driver during a ring reset, drains as a core reset alone, because the fabric is not reset with it and would be left with open bursts. The minimum lengths follow from the synchronisers: two flops plus one cycle for the reset to act gives 3 cycles, and we ask for 8 ``core_clk`` cycles and 4 ``ring_clk`` cycles (32 ns, over 28 core cycles, so the core also sees a ring reset).
+The core end of the handshake is reset by the ring reset, synchronised into ``core_clk``, so a core reset can never turn a pending read into a false good answer. During a core reset that end answers every request with the error code. A core reset alone holds the rest of the core in reset until the AXI4 master has drained. Both resets asserted together for at least 28 ``core_clk`` cycles are a cold reset, which the chip also applies to the host fabric. A counter in ``acc_reset`` counts the cycles in which both synchronised resets are low and clears the trackers without a drain once it reaches 23, so the AXI4 VALIDs are low from cycle 27 or 28 after the later reset falls. An overlap of 20 cycles or fewer, such as a short port reset by the driver near the end of a ring reset, drains as a core reset alone, because the fabric is not reset with it and would be left with open bursts. The minimum lengths follow from the synchronisers: two flops plus one cycle for the reset to act gives 3 cycles, and we ask for 8 ``core_clk`` cycles and 4 ``ring_clk`` cycles (32 ns, over 28 core cycles, so the core also sees a ring reset).
 
 The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` is 1 and both clocks run at 100 MHz. The chains stay inside one clock domain: sixteen chains of 1,152 or 1,153 flops on ``core_clk`` and one of its real length, 224 flops, on ``ring_clk`` (run 017). The reset synchronisers are not scanned. Clock gates (``acc_clock_gate``, with ``scan_en`` on the test pin) cover at least 90% of the flops, grouped by pipeline stage, lane, line-table entry and flag bank.
 

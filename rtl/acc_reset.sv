@@ -16,7 +16,7 @@ module acc_reset (
   output logic ring_reset_core
 );
 
-  localparam int COLD_CYCLES = 24;
+  localparam int COLD_CYCLES = 23;
 
   logic core_rst_n_sync;
   logic ring_rst_n_sync;

@@ -193,17 +193,19 @@ module acc_engine_tb;
 
   // Cold reset of the fabric. Only an overlap of 28 core cycles is a cold
   // reset, and one of up to 20 drains as a core reset alone. With the later
-  // reset falling in cycle 0, we reset the fabric from cycle 28 while both
-  // stay low, and the master may still show its drain in that cycle.
+  // reset falling in cycle 0, the master is cleared in cycle 27 or 28, so we
+  // reset the fabric from cycle 27 while both stay low, and the master may
+  // still show its drain in cycles 27 and 28.
   localparam int COLD_OVERLAP = 28;
   localparam int DRAIN_OVERLAP = 20;
+  localparam int CLEAR_EARLIEST = 27;
   int   overlap_edges = 0;
   logic cold_settling;
 
   always @(posedge core_clk) overlap_edges <= (!core_rst_n && !ring_rst_n) ? overlap_edges + 1 : 0;
 
-  assign fabric_reset = !checks_on || overlap_edges >= COLD_OVERLAP;
-  assign cold_settling = overlap_edges == COLD_OVERLAP;
+  assign fabric_reset = !checks_on || overlap_edges >= CLEAR_EARLIEST;
+  assign cold_settling = overlap_edges >= CLEAR_EARLIEST && overlap_edges <= COLD_OVERLAP;
 
   acc_tb_axi_memory u_memory (
     .clk          (core_clk),
