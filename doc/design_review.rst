@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before any design work by reviewers who had only the requirements and the plan, and who worked concrete cases through it. A second review of the plan followed later, again from the plan and the requirements alone. Each finding below was checked against the plan and fixed in it, or is kept with its reason. The cover column names the bench run (``+test=NAME``) or the flow run that shows the case.
+The plan was reviewed before any design work by reviewers who had only the requirements and the plan, and who worked concrete cases through it. A second review of the plan followed later, again from the plan and the requirements alone. Rows T are faults found in the implementation. The mends of T3 to T6 were reviewed the same way, from the requirements, the plan and the specification, and rows U are that review's findings. Each finding below was checked against the plan and fixed in it, or is kept with its reason. The cover column names the bench run (``+test=NAME``) or the flow run that shows the case.
 
 .. list-table::
    :header-rows: 1
@@ -157,3 +157,43 @@ The plan was reviewed before any design work by reviewers who had only the requi
      - serious
      - A0 keeps every bit of the write-back count and the STATUS select as nets of their own.
      - A1 ECO run, spare gates per change
+   * - T3
+     - A fill that failed on its first beat freed its entry and its way at once. Its second beat, still flagged as an error, then matched the next line allocated into that way by set and way, failed that line and let a third line take the first one's data.
+     - serious
+     - A failed fill keeps its entry and its way until its second beat, so no newer line of the set can take one of its beats.
+     - ``errors`` (fill errors in one set), cache unit bench (a fill that fails on both beats)
+   * - T4
+     - A stray R or B on the ID of a request that the fabric had not yet accepted was taken as its response, because a tracker counted as issued from the cycle its request entered the channel register.
+     - serious
+     - A response counts only if its ID's AR or AW handshake took place at an earlier edge.
+     - ``protocol`` (stray responses), miss unit bench (strays on a waiting ID and at the handshake's edge)
+   * - T5
+     - A port reset that overlapped a ring reset for a few cycles cleared the AXI4 master without its drain, on a fabric that was not reset.
+     - serious
+     - Only an overlap of 28 core cycles or more is a cold reset. The master is cleared once both synchronised resets have been low for 23 cycles, and an overlap of 20 cycles or fewer drains.
+     - ``resets`` (short overlaps with a W beat held and a fill outstanding)
+   * - T6
+     - A contiguous 4-byte stream whose packet boundaries split an 8-byte word lost about four cycles a packet (20.5 bytes per cycle with three lanes), because the two halves went down as dependent updates of one word.
+     - minor
+     - The word queue joins the halves across the boundary, and the completion unit gives each half to its own packet.
+     - ``types`` (split words, 8 bytes per lane and cycle)
+   * - U1
+     - A ring reset of its minimum length is 28 core cycles, so one that lies inside a port reset is a cold reset and clears the master, and with the fabric left running an old fill's R beats can then fill a new line.
+     - serious
+     - The integration notes require the fabric to be reset with every overlap over 20 cycles and name this case. Telling a cold reset from the overlap alone is kept, because the block has no fabric reset input.
+     - integration notes, ``resets``
+   * - U2
+     - With a count of 24 the AXI4 VALIDs fell in cycle 28 or 29 of a cold reset, one cycle after the specification's cycle 28, and a fabric released in cycle 28 could take a drained request.
+     - minor
+     - The master is cleared at a count of 23, so the VALIDs are low from cycle 27 or 28, which the specification gives, with the fabric's reset covering both cycles.
+     - ``resets`` (cold reset at the minimum overlap)
+   * - U3
+     - A B that comes after its AW handshake but before the burst's last W beat is counted.
+     - minor
+     - No change. AXI4 forbids a B before the last W handshake, and the engine judges a response only by its ID and the address handshake, as the specification now states.
+     - none
+   * - U4
+     - The specification did not say which elements of a line whose fill failed are dropped.
+     - minor
+     - It names them: those of the line that wait in lookup when the fill's second beat arrives, at most one group. Every later element of the line fills it again.
+     - ``errors`` (fill errors), cache unit bench
