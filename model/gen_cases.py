@@ -2355,10 +2355,55 @@ def add_split_words(program):
         program.stream(message, first, beats, 16, 8, FP32, seed=0x6200 + message, exact=True,
                        last_count=last_count, checkpoint_each=True)
         program.wait()
+
+    # A descending FP32 packet from 0 mod 8 in beats of six, so that every
+    # beat boundary splits a word and the trailing half waits in the middle
+    # of a packet
+    program.label("split_fp32_descending")
+    descending = base + 0x10000
+    program.fill(descending - 0x1000, 0x208, FP32, seed=0x5C)
+    program.descriptor(2, Descriptor(descending, -4, 0, 768, 1, FP32, SUM))
+    program.checkpoint_at(100, 2, 0)
+    program.stream(2, 100, 128, 128, 6, FP32, seed=0x6300)
+    program.wait()
+    program.measure("split_fp32_descending", 16, 112, rate=7.92)
+    program.stream(2, 100, 128, 128, 6, FP32, seed=0x6301, exact=True)
+    program.wait()
+
+    # Overflow in one half of a word that two packets share. Packets of eight
+    # floats from 4 mod 8 end on the low half of a word whose high half opens
+    # the next packet, and each packet brings four words, so the shared word
+    # moves through every lane. Packets 0 to 2 overflow in their last float,
+    # packets 4 to 6 in their first. The first pass adds zeros to bring the
+    # lines in.
+    program.label("split_fp32_overflow")
+    shared = base + 0x20004
+    largest = 0x7F7FFFFF
+    packets = 8
+    hot = [8 * packet + 7 for packet in (0, 1, 2)] + [8 * packet for packet in (4, 5, 6)]
+    memory = [fp32(1.0)] * (8 * packets + 8)
+    for index in hot:
+        memory[1 + index] = largest
+    program.set_elements(shared - 4, 4, memory)
+    program.descriptor(3, contiguous(shared, 8 * packets, FP32, SUM))
+    for packet in range(packets):
+        program.checkpoint_at(110 + packet, 3, 8 * packet)
+    for packet in range(packets):
+        program.packet(3, 110 + packet, [0] * 8)
+    program.wait()
+    for packet in range(packets):
+        program.checkpoint_at(110 + packet, 3, 8 * packet)
+    for packet in range(packets):
+        values = [largest if 8 * packet + index in hot else fp32(1.0) for index in range(8)]
+        program.packet(3, 110 + packet, values, exact=True)
+    program.wait()
+
     program.lanes_figure()
     program.flush()
     for _, address, count, _, _ in arrays:
         program.check(address & ~7, 4 * count + 8)
+    program.check(descending - 0x1000, 0x1008)
+    program.check(shared - 4, 32 * packets + 8)
     return program
 
 
