@@ -1,8 +1,8 @@
 # acc_engine
 
-`acc_engine` is the typed accumulate-on-unpack engine of a 200 Gb/s NIC port. It takes 256-bit payload beats from the wire, walks a two-level strided descriptor to turn every element into a host address, and applies sum, min, max or replace on FP64, FP32, INT64 and INT32 into a 32 KiB two-way write-back cache, which fills and evicts over a 256-bit AXI4 master. Completions leave on a 64-bit port, and descriptors, checkpoints and status are reached over a register ring on its own 125 MHz clock. The block is implemented flat in ASAP7 at 875 MHz with OpenROAD-flow-scripts: 20 SRAM macros, three lanes (24 bytes per cycle) and 131,594 synthesised cells (run 017).
+`acc_engine` is the typed accumulate-on-unpack engine of a 200 Gb/s NIC port. It takes 256-bit payload beats from the wire, walks a two-level strided descriptor to turn every element into a host address, and applies sum, min, max or replace on FP64, FP32, INT64 and INT32 into a 32 KiB two-way write-back cache, which fills and evicts over a 256-bit AXI4 master. Completions leave on a 64-bit port, and descriptors, checkpoints and status are reached over a register ring on its own 125 MHz clock. The block is implemented flat in ASAP7 at 875 MHz with OpenROAD-flow-scripts: 20 SRAM macros, three lanes (24 bytes per cycle) and 132,602 synthesised cells (run 021).
 
-Status: not signed off. A0's closing database is run 019 (RTL `1a8ef6c`, flow `430a08e`, record `runs/019-fanout-limit-and-gated-pads.rst`). The whole sign-off command on it (`signoff run signoff/acc_engine.toml --record`, at `86fe99e`) gives SIGNOFF OPEN: 27 checks pass, among them setup (+21.9 ps at SS) and hold (+8.8 ps at FF) in both modes, clocks, routing, DRC, LVS, IR drop, power, equivalence and the gate-level runs, and one is open, data slew on 7 pins at SS (worst 322.9 ps) and 3 at FF (321.6 ps) against 320 ps, listed in `signoff/pending`. Our own checks all pass on it: clock insertion 335.2 ps and skew 58.4 ps at SS, idle standard-cell power at 13.8% of full load, the scan shift through all 17 chains and the four-state reset check. The ECOs of revision A1 were built from it with a new way of holding the unchanged wiring (run 020, `runs/020-a1-eco-routing.rst`), which brought the router's marks around change 2 from 16 to 4. Sign-off on A1 (`signoff run signoff/acc_engine_a1.toml --record` at `ca496e7`) passes 24 checks, among them equivalence with the patched RTL's synthesis, the frozen comparison with A0, setup (+23.6 ps) and hold (+8.7 ps), LVS and the gate-level runs, and it has A0's data slew and misses of its own: routing (two marks) and DRC (one mark, M3 corner spacing) around change 2's new wires, and power and IR drop, which errored on a wrong run name in A1's configuration and pass when run again with the name corrected (2.49%). Nothing below V1 changed between the A0 and A1 GDS. No release has been made.
+Status: not signed off, and the RTL at this commit has no routed database yet. The RTL mends four faults that simulation found after the last layout: a fill error that handed the next fills of its set each other's data, stray R and B responses taken before their ID's address handshake, a brief overlap of the two resets that cleared the AXI4 master without its drain, and a packet boundary inside a 4-byte pair that cost about four cycles a packet (`doc/design_review.rst`, rows T3 to T6 and U1 to U4). The bench, coverage and mutants pass on it (`make test`), and run 021 takes it through the flow from synthesis (`runs/021-rtl-mends-placement.rst`); detailed routing, the ECOs and sign-off on it, and revision A1 built from it, have not run. The tables below are the last full results, from run 019 (A0) and run 020 (A1), which are of the RTL before the mends (`1a8ef6c`) and describe that RTL only. On run 019 the whole sign-off command gave SIGNOFF OPEN, with only data slew open (7 pins at SS up to 322.9 ps and 3 at FF up to 321.6 ps against 320 ps) and every own check passing; on run 020 A1's sign-off failed on routing (two marks) and DRC (one mark) around change 2's new wires. No release has been made.
 
 ![Final database, run 019](runs/019-final.png)
 
@@ -10,7 +10,7 @@ Run 019's final database: macro wall along the north edge with the tag RAM at it
 
 ## Targets and results
 
-A0's figures come from run 019: the RTL of `1a8ef6c` (the synthesis and floorplan of run 017, reused because their inputs were unchanged) with the flow of `430a08e` from placement to the final database, measured by `signoff run signoff/acc_engine.toml -j 8 --record` at `86fe99e` (`runs/signoff.csv`) and `make own-checks` at the same commit. The flow at `02562c3` and at `e1cad70`, whose ECO scripts changed, rebuilt the same final database (its DEF and netlist compare byte for byte). The SRAM models are typical-only, so paths through the macros and the macros' power are estimates.
+These figures are of the RTL before the four mends and are not yet measured on the RTL at this commit. A0's figures come from run 019: the RTL of `1a8ef6c` (the synthesis and floorplan of run 017, reused because their inputs were unchanged) with the flow of `430a08e` from placement to the final database, measured by `signoff run signoff/acc_engine.toml -j 8 --record` at `86fe99e` (`runs/signoff.csv`) and `make own-checks` at the same commit. The flow at `02562c3` and at `e1cad70`, whose ECO scripts changed, rebuilt the same final database (its DEF and netlist compare byte for byte). The SRAM models are typical-only, so paths through the macros and the macros' power are estimates.
 
 | Target | Specification | Result (run 019) | Source |
 |---|---|---|---|
@@ -50,17 +50,20 @@ Revision A1 (run 020), from run 019's final database with `make a1-layout` at `c
 | Setup, hold on A1 | as A0 | setup +23.6 ps at SS, hold +8.7 ps at FF, both modes, pass | sign-off `slack` |
 | Data slew on A1 | 320 ps | A0's 7 pins at SS (322.9 ps) and 3 at FF (321.6 ps), no new one: the flag's nets, 659 ps in run 018's A1, pass with their spare BUFx4s | sign-off `electrical` |
 | IR drop, power | 3%, estimate | 2.49% on VSS; 166.8 mW on A1's workload run | sign-off `ir`, `power` |
+| Idle standard-cell power on A1 | 15% of full load at most | not measured: run 020 predates the measurement on A1, which `make a1-own-checks` (part of `make signoff`) now makes on A1's final database with A1's workload and idle runs | `make idle-power` on A1 |
 | Clock, spares, scan, reset on A1 | as A0 | insertion 335.2 ps and skew 56.6 ps at SS; spares 2.39%; the shift passes on all 17 chains, the flag included; reset check on A1's netlist passes | `make a1-own-checks` |
 
 ## What is closed and what is open
 
-Closed: the specification (`doc/interface.rst`) with revision A1, the plan with the frozen outline and the repair margins derived from sign-off, the review table, the Murphi models and the bank-map enumeration, the reference model with a revision switch, the full-size RTL and its unit benches, the self-checking bench with mutants and coverage in CI and its A1 runs, constraints for `func` and `shift`, the flow to the GDS with its own hooks, and on run 019 every sign-off check but data slew (setup, hold, clocks, routing, DRC, LVS, IR drop, power, equivalence, gate-level runs, crossings, the die area goal) and every own check (clock insertion and skew, SLVT share, gated flops, spares, idle power, scan shift, reset); A0's hand-off views with one SDC per mode (`make views` on run 019), the integration notes, the A1 RTL patches, ECO scripts and sign-off configuration, the GDS comparison and the spare-cell map.
+Closed: the specification (`doc/interface.rst`) with revision A1, the plan with the frozen outline and the repair margins derived from sign-off, the review table, the Murphi models and the bank-map enumeration, the reference model with a revision switch, the full-size RTL and its unit benches, the self-checking bench with mutants and coverage in CI and its A1 runs, constraints for `func` and `shift`, the flow to the GDS with its own hooks, and, on run 019 of the RTL before the four mends, every sign-off check but data slew (setup, hold, clocks, routing, DRC, LVS, IR drop, power, equivalence, gate-level runs, crossings, the die area goal) and every own check (clock insertion and skew, SLVT share, gated flops, spares, idle power, scan shift, reset); A0's hand-off views with one SDC per mode (`make views` on run 019), the integration notes, the A1 RTL patches, ECO scripts and sign-off configuration, the GDS comparison and the spare-cell map.
 
 Open (`signoff/pending` lists each with its figure and cause):
 
+- Layout of the RTL at this commit: run 021 (`runs/021-rtl-mends-placement.rst`) is the flow of this commit from synthesis; its detailed routing (3 to 4 hours), the ECO and final stages, both sign-offs and revision A1 rebuilt from its final database are next. The rows of `signoff/pending` give run 019's and run 020's items, the last ones measured.
+
 - Data slew (run 019): 7 pins at SS up to 322.9 ps and 3 at FF up to 321.6 ps, against 320 ps, on crossbar inputs and word-queue buffers whose drivers are already the fastest flavour, so the ECO's swaps cannot reach them. Sizing the two drivers on the routed database (a BUFx12 and a BUFx24) would bring them to 307.2 and 312.2 ps in the flow's view (`02562c3`); it stays off (`ECO_SIZING = 0`) until its four rerouted nets pass sign-off's routing check with the ECO router's new held wiring, and applying it means signing A0 off again.
 - Revision A1 (run 020): routing and DRC around change 2's new wires. The ECO router now types the held wiring next to new wires FIXED, so that its checker keeps corner spacing to it (`e1cad70`), which took the marks from 16 (run 018's database) to 4 by the router's checker and to 2 routing marks and 1 DRC mark at sign-off. What is left lies where a new wire meets metal that a changed net keeps, which the scratch session holds as a fixed pin; routing those nets with their kept metal released is next (`runs/020-a1-eco-routing.rst`). A1's power and IR drop pass (run with `--only power,ir` after the configuration's run name was corrected); the whole A1 sign-off has not been run again with that correction. A1's views are built (`make a1-views`); `signoff run --release` has not run, since neither revision passes.
-- Noted and left: `m_axi_rvalid`, `m_axi_bvalid` and `ring_in_valid` pass through a gate or a clock gate's enable before their first flop, where the specification asks for registered inputs.
+- Noted and left: `m_axi_rvalid`, `m_axi_bvalid` and `ring_in_valid` pass through a gate or a clock gate's enable before their first flop, as the specification's port section states. A B that comes after its AW handshake but before the burst's last W beat, which AXI4 forbids, is counted (design review U3).
 - With three lanes the 16-entry line table holds about nine valid entries at most, so entries 10 to 15 are never taken (found while analysing the surviving mutants); left as the plan sized it.
 - Detailed routing takes about 3 to 4 hours on eleven threads and 40 GB (run 019: 3 h 46 min), so a full run from the floorplan takes most of a working session, and nothing heavy runs beside its first two passes.
 
