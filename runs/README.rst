@@ -205,3 +205,12 @@ One row for each run that decided something. Timing is at the slow corner (SS, 0
      - 0
      - 4 marks of the router's checker around change 2's nets (run 018's database: 16); sign-off: 2 routing marks, 1 DRC mark (M3 corner spacing)
      - 1 + 13 spare cells; nothing below V1 changed; data slew as A0
+   * - 021
+     - the RTL with four mends (fill error, stray responses, reset overlap, split 4-byte words) from synthesis through global routing; routing and sign-off not run
+     - 3
+     - +0.0045 at placement (sign-off view); +0.0405 at global routing (flow view)
+     - 0 (sign-off view at placement)
+     - +0.0088 at global routing (flow view)
+     - 0
+     - not routed
+     - 132,602 cells synthesised, 55% at placement and 57% after global routing; leaf means 347.2 to 392.6 ps after the re-balance

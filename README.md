@@ -2,7 +2,7 @@
 
 `acc_engine` is the typed accumulate-on-unpack engine of a 200 Gb/s NIC port. It takes 256-bit payload beats from the wire, walks a two-level strided descriptor to turn every element into a host address, and applies sum, min, max or replace on FP64, FP32, INT64 and INT32 into a 32 KiB two-way write-back cache, which fills and evicts over a 256-bit AXI4 master. Completions leave on a 64-bit port, and descriptors, checkpoints and status are reached over a register ring on its own 125 MHz clock. The block is implemented flat in ASAP7 at 875 MHz with OpenROAD-flow-scripts: 20 SRAM macros, three lanes (24 bytes per cycle) and 132,602 synthesised cells (run 021).
 
-Status: not signed off, and the RTL at this commit has no routed database yet. The RTL mends four faults that simulation found after the last layout: a fill error that handed the next fills of its set each other's data, stray R and B responses taken before their ID's address handshake, a brief overlap of the two resets that cleared the AXI4 master without its drain, and a packet boundary inside a 4-byte pair that cost about four cycles a packet (`doc/design_review.rst`, rows T3 to T6 and U1 to U4). The bench, coverage and mutants pass on it (`make test`), and run 021 takes it through the flow from synthesis (`runs/021-rtl-mends-placement.rst`); detailed routing, the ECOs and sign-off on it, and revision A1 built from it, have not run. The tables below are the last full results, from run 019 (A0) and run 020 (A1), which are of the RTL before the mends (`1a8ef6c`) and describe that RTL only. On run 019 the whole sign-off command gave SIGNOFF OPEN, with only data slew open (7 pins at SS up to 322.9 ps and 3 at FF up to 321.6 ps against 320 ps) and every own check passing; on run 020 A1's sign-off failed on routing (two marks) and DRC (one mark) around change 2's new wires. No release has been made.
+Status: not signed off, and the RTL at this commit has no routed database yet. The RTL mends four faults that simulation found after the last layout: a fill error that handed the next fills of its set each other's data, stray R and B responses taken before their ID's address handshake, a brief overlap of the two resets that cleared the AXI4 master without its drain, and a packet boundary inside a 4-byte pair that cost about four cycles a packet (`doc/design_review.rst`, rows T3 to T6 and U1 to U4). The bench, coverage and mutants pass on it (`make test` at `46864bb`: twelve runs, 99.56% of lines and 98.95% of branches, 27 of 30 mutants with the seven known survivors of `doc/mutants.rst`), and run 021 takes it through the flow from synthesis (`runs/021-rtl-mends-placement.rst`); detailed routing, the ECOs and sign-off on it, and revision A1 built from it, have not run. The tables below are the last full results, from run 019 (A0) and run 020 (A1), which are of the RTL before the mends (`1a8ef6c`) and describe that RTL only. On run 019 the whole sign-off command gave SIGNOFF OPEN, with only data slew open (7 pins at SS up to 322.9 ps and 3 at FF up to 321.6 ps against 320 ps) and every own check passing; on run 020 A1's sign-off failed on routing (two marks) and DRC (one mark) around change 2's new wires. No release has been made.
 
 ![Final database, run 019](runs/019-final.png)
 
