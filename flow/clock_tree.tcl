@@ -334,7 +334,7 @@ utl::info FLW 977 "[llength $leaf_nets] ungated clusters"
 # Crowded taps
 # A tap over the line table and the crossbar stages fed 43 gates and clusters, 90 fF
 # at a 77 ps slew, and its gates came out 25 to 30 ps later than the others. A tap
-# of more than 16 loads gets more buffers beside its own, fed from the same net,
+# of more than 12 loads gets more buffers beside its own, fed from the same net,
 # each driving one group of its loads by location, so the depth stays the same.
 proc clone_driver {net_name limit} {
   global dbu tree_nets
@@ -371,7 +371,7 @@ proc clone_driver {net_name limit} {
 
 set tap_clones 0
 foreach tap $taps {
-  incr tap_clones [clone_driver [lindex $tap 0] 16]
+  incr tap_clones [clone_driver [lindex $tap 0] 12]
 }
 utl::info FLW 978 "$tap_clones buffers added beside crowded taps"
 
