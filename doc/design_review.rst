@@ -197,3 +197,8 @@ The plan was reviewed before any design work by reviewers who had only the requi
      - minor
      - It names them: those of the line that wait in lookup when the fill's second beat arrives, at most one group. Every later element of the line fills it again.
      - ``errors`` (fill errors), cache unit bench
+   * - U5
+     - The cold reset's overlap counter (``overlap_count``, T5) has no reset of its own. From an unknown state a cold reset never makes it known in four-state simulation, so ``axi_reset``, nine AXI4 master outputs, ``in_ready`` and ``cpl_valid`` stay unknown after the reset, which a chip's simulation would show. In silicon it powers up to some value and saturates, so the master is cleared.
+     - serious
+     - Open. ``make reset-x`` fails on the RTL and on run 022's netlist. The mend (a count that a cold reset makes known from any state, such as a 23-stage shift register of the both-low term) needs a new layout.
+     - ``make reset-x`` (fails)

@@ -206,7 +206,7 @@ One row for each run that decided something. Timing is at the slow corner (SS, 0
      - 4 marks of the router's checker around change 2's nets (run 018's database: 16); sign-off: 2 routing marks, 1 DRC mark (M3 corner spacing)
      - 1 + 13 spare cells; nothing below V1 changed; data slew as A0
    * - 021
-     - the RTL with four mends (fill error, stray responses, reset overlap, split 4-byte words) from synthesis through global routing; routing and sign-off not run
+     - the RTL with four mends (fill error, stray responses, reset overlap, split 4-byte words) from synthesis through global routing; routing not run on this tree, since its tap limit trial became run 022
      - 3
      - +0.0045 at placement (sign-off view); +0.0405 at global routing (flow view)
      - 0 (sign-off view at placement)
@@ -214,3 +214,12 @@ One row for each run that decided something. Timing is at the slow corner (SS, 0
      - 0
      - not routed
      - 132,602 cells synthesised, 55% at placement and 57% after global routing; leaf means 347.2 to 392.6 ps after the re-balance
+   * - 022
+     - run 021's placement with a tap limit of 12 loads in the clock tree, to the final database (detailed routing nine passes, 3 h 38 min), swap ECO, final; the whole sign-off command (SIGNOFF FAIL: 26 checks pass, clock slew at TT fails on 31 pins, electrical only on two stale pending rows) and our own checks (all pass but the four-state reset check)
+     - 3
+     - +0.0253 at SS (sign-off, both modes); +0.0367 at global routing (flow view)
+     - 0
+     - +0.0099 at FF (sign-off)
+     - 0
+     - 67,963 after the first pass, 0 after the ninth; sign-off: routing, DRC and LVS pass
+     - 19,940 um2 of cells, 57.5% utilisation; insertion 325.9 ps, skew 54.6 ps at SS; static IR drop 2.51%; idle power 13.6%; data slew passes (304.3 ps); clock slew at TT over on 31 pins (111.97 ps)
