@@ -102,7 +102,7 @@ Whole sign-off
 
 Data slew passes in every corner (worst 304.3 ps at SS, 282.1 at TT, 279.6 at FF, against 320 ps), so the two rows that ``signoff/pending`` held for run 019's pins match nothing, which the command counts as a failure; they are removed. Static IR drop is 2.51% on VSS and 2.22% on VDD.
 
-Clock slew at TT is a new miss: 31 clock pins over 60 ps in both modes, while SS and FF pass (run 019: 26.9 ps worst at TT). A timing session on sign-off's TT parasitics shows the worst pin's leaf net, driven by ``clkbuf_1_1__f_u_iterator/packet_clk_clone2`` (BUFx12f, 11 loads, 20.1 fF): 7.6 ps of slew at the driver, 102.8 ps at ``u_iterator/packet_inner_count[10]`` after 30.9 ps of wire. The net's routed wire is the suspect; it has not been examined further. The two items are in ``signoff/pending``.
+Clock slew at TT, the corner at which sign-off judges it, is a new miss: 31 clock pins over 60 ps in both modes (run 019: 26.9 ps worst at TT). A timing session on sign-off's TT parasitics shows the worst pin's leaf net, driven by ``clkbuf_1_1__f_u_iterator/packet_clk_clone2`` (BUFx12f, 11 loads, 20.1 fF): 7.6 ps of slew at the driver, 102.8 ps at ``u_iterator/packet_inner_count[10]`` after 30.9 ps of wire; the same session on the SS parasitics reads 102.65 ps there. The buffer stands about 22 um from its 11 flops (at (49.2, 17.8) um, the flops at x = 70.3 to 73.3 um and y = 10.8 to 14.9 um), and the net's wire runs mostly on M2 and M3; why the tree left the buffer there has not been examined. The two items are in ``signoff/pending``.
 
 Our own checks
 --------------
@@ -132,3 +132,13 @@ Our own checks
 The tap limit did what it was for: insertion at SS fell from run 019's 335.2 ps to 325.9 ps, skew from 58.4 to 54.6 ps.
 
 The reset check fails because of the reset mend (design review T5 and U5). It releases both resets together after four ring cycles from an unknown state; ``overlap_count`` in ``rtl/acc_reset.sv`` has no reset of its own, so in four-state simulation it stays unknown, and with it ``axi_reset``, nine outputs of the AXI4 master and ``in_ready`` and ``cpl_valid``, which wait for the master's drain. On run 019's RTL, where ``axi_reset`` followed the synchronised resets directly, the check passed. The mend needs a new layout and is not in this run.
+
+Revision A1 from this run
+-------------------------
+
+``make a1-patch-check`` and ``make a1-synth`` passed on this RTL (A1 synthesis 5.2 minutes). ``make a1-layout`` started from the final database beside the sign-off run above:
+
+- Change 1 (ready at six write-backs): one AO21, ``spare_79_26``, 8.4 um from the logic it joins, 5 nets. After two passes the router's checker still found 2 violations on 3 nets, all on M2 at y = 31.93 um (spacing and end-of-line spacing on ``u_miss/net21173``, ``u_miss/_04420_`` and ``clknet_3_5__leaf_clock_ungated__net23452``) and one end-of-line mark on M4 (``u_miss/_06170_``). Run 020 had no mark here.
+- Change 2 (overflow flag): twelve spare gates and the flag flop in ``spare_100`` and ``spare_69``, 26 nets. The scratch router took four rounds (961, 787, 811 and 523 s), releasing held neighbours where new pin vias needed room. After the fourth round its OpenROAD process grew to 40.5 GB in the router's check and the kernel stopped it for want of memory (``Out of memory: Killed process ... openroad.bin ... anon-rss:40558584kB``); run 020's A1 peaked at 7.0 GB.
+
+So A1 has no final database on this RTL, and its sign-off, own checks and idle power were not run. The A1 build runs alone next time, and the checker's memory after a round that released neighbours is the first thing to look at.
