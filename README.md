@@ -2,7 +2,7 @@
 
 `acc_engine` is the typed accumulate-on-unpack engine of a 200 Gb/s NIC port. It takes 256-bit payload beats from the wire, walks a two-level strided descriptor to turn every element into a host address, and applies sum, min, max or replace on FP64, FP32, INT64 and INT32 into a 32 KiB two-way write-back cache, which fills and evicts over a 256-bit AXI4 master. Completions leave on a 64-bit port, and descriptors, checkpoints and status are reached over a register ring on its own 125 MHz clock. The block is implemented flat in ASAP7 at 875 MHz with OpenROAD-flow-scripts: 20 SRAM macros, three lanes (24 bytes per cycle) and 132,602 synthesised cells (run 021).
 
-Status: not signed off. Run 022 lays out the RTL at this commit (the RTL of `df64006`, which mends four faults that simulation found after the last layout: a fill error that handed the next fills of its set each other's data, stray R and B responses taken before their ID's address handshake, a brief overlap of the two resets that cleared the AXI4 master without its drain, and a packet boundary inside a 4-byte pair that cost about four cycles a packet; `doc/design_review.rst`, rows T3 to T6 and U1 to U4). The whole sign-off command on run 022's final database gave SIGNOFF FAIL: 26 checks pass, among them setup (+25.3 ps at SS), hold (+9.9 ps at FF), routing, DRC, LVS, IR drop and data slew, which was open on run 019 and now passes (304.3 ps worst at SS against 320 ps). It failed on clock slew at TT (31 clock pins over 60 ps, worst 111.97 ps), a new miss, and on electrical only because two pending rows for run 019's slew pins no longer matched anything; those rows are removed at this commit and the clock-slew items have rows of their own. Our own checks pass except the four-state reset check, which the reset mend broke (below). Revision A1 has not been rebuilt on run 022: `make a1-layout` applied change 1 (one AO21 in `spare_79`, with 2 marks of the router's checker left on M2 around `u_miss` nets) and routed change 2 (twelve gates and the flag flop in `spare_100` and `spare_69`) in four rounds, and then its OpenROAD process grew to 40.5 GB in the router's check and the kernel stopped it for want of memory, so A1 has no final database, sign-off or own checks on this RTL, and its idle power is still unmeasured. No release has been made.
+Status: not signed off. Run 022 lays out the RTL at this commit (the RTL of `df64006`, which mends four faults that simulation found after the last layout: a fill error that handed the next fills of its set each other's data, stray R and B responses taken before their ID's address handshake, a brief overlap of the two resets that cleared the AXI4 master without its drain, and a packet boundary inside a 4-byte pair that cost about four cycles a packet; `doc/design_review.rst`, rows T3 to T6 and U1 to U4). The whole sign-off command on run 022's final database gave SIGNOFF FAIL: 26 checks pass, among them setup (+25.3 ps at SS), hold (+9.9 ps at FF), routing, DRC, LVS, IR drop and data slew, which was open on run 019 and now passes (304.3 ps worst at SS against 320 ps). It failed on clock slew at TT (31 clock pins over 60 ps, worst 111.97 ps), a new miss, and on electrical only because two pending rows for run 019's slew pins no longer matched anything; those rows are removed at this commit and the clock-slew items have rows of their own. With these rows, `signoff run signoff/acc_engine.toml --only electrical,clocks` on the same database at `6947226` gives electrical PASS (13 of 13) and clocks OPEN, so the rows match exactly what fails. Our own checks pass except the four-state reset check, which the reset mend broke (below). Revision A1 has not been rebuilt on run 022: `make a1-layout` applied change 1 (one AO21 in `spare_79`, with 2 marks of the router's checker left on M2 around `u_miss` nets) and routed change 2 (twelve gates and the flag flop in `spare_100` and `spare_69`) in four rounds, and then its OpenROAD process grew to 40.5 GB in the router's check and the kernel stopped it for want of memory, so A1 has no final database, sign-off or own checks on this RTL, and its idle power is still unmeasured. No release has been made.
 
 ![Final database, run 022](runs/022-final.png)
 
@@ -63,8 +63,8 @@ Closed: the specification (`doc/interface.rst`) with revision A1, the plan with 
 
 Open (`signoff/pending` lists each sign-off item with its figure and cause):
 
-- Clock slew at TT on run 022 (31 pins, worst 111.97 ps against 60 ps). The worst pin's leaf net, from `clkbuf_1_1__f_u_iterator/packet_clk_clone2`, leaves its BUFx12f at 7.6 ps and reaches the pin at 102.8 ps after 30.9 ps of wire in sign-off's TT parasitics (102.7 ps at SS, where sign-off does not judge clock slew), and the buffer stands about 22 um from its 11 flops (at (49.2, 17.8) um, the flops at x = 70.3 to 73.3 um), on 164 wire segments mostly of M2 and M3; no attempt has been made yet.
-- Reset check (`make reset-x`) fails on the RTL and on run 022's netlist. The reset mend clears the AXI4 master only after both synchronised resets have been low together for 23 cycles, counted by `overlap_count` in `rtl/acc_reset.sv`; the counter has no reset of its own, so in four-state simulation it stays unknown through a cold reset, and with it `axi_reset`, the master's outputs and the drain that `in_ready` and `cpl_valid` wait for. In silicon the counter powers up to some value and saturates, so the master is cleared in any case, but a chip's X-propagating simulation would see unknown AXI4 outputs after reset. The mend is in the RTL (for example a 23-stage shift register of the both-low term, which a cold reset fills with ones from any state) and needs a new layout.
+- Clock slew at TT on run 022 (31 pins, worst 111.97 ps against 60 ps). The worst pin's leaf net, from `clkbuf_1_1__f_u_iterator/packet_clk_clone2`, leaves its BUFx12f at 7.6 ps and reaches the pin at 102.8 ps after 30.9 ps of wire in sign-off's TT parasitics (102.7 ps at SS, where sign-off does not judge clock slew), and the buffer stands about 22 um from its 11 flops (at (49.2, 17.8) um, the flops at x = 70.3 to 73.3 um), on 164 wire segments mostly of M2 and M3. The buffer hangs from the third clone of the iterator's packet clock gate, at (49.0, 10.8) um, whose registers run from x = 42 to 73 um: the gate split grouped registers 30 um apart, and the tree put both leaf buffers beside the gate. No attempt has been made yet.
+- Reset check (`make reset-x`) fails on the RTL and on run 022's netlist (design review U5). The reset mend clears the AXI4 master only after both synchronised resets have been low together for 23 cycles, counted by `overlap_count` in `rtl/acc_reset.sv`; the counter has no reset of its own, so in four-state simulation it stays unknown through a cold reset, and with it `axi_reset`, the master's outputs and the drain that `in_ready` and `cpl_valid` wait for. In silicon the counter powers up to some value and saturates, so the master is cleared in any case, but a chip's X-propagating simulation would see unknown AXI4 outputs after reset. The mend is in the RTL (for example a 23-stage shift register of the both-low term, which a cold reset fills with ones from any state) and needs a new layout.
 - Revision A1 on run 022: not built. `make a1-layout` was stopped by the kernel at 40.5 GB in the router's check after change 2's fourth routing round (run 020's A1 peaked at 7.0 GB); change 1 left 2 marks of the router's checker (M2 spacing and end-of-line spacing on `u_miss/net21173`, `u_miss/_04420_` and a clock leaf net). A1's sign-off, own checks and idle power (a target of both revisions) are therefore not measured on this RTL, and the rows of `signoff/pending` for A1 still give run 020's routing and DRC items (its data slew rows are removed, since A0's data slew now passes). A sign-off run of A0 ran beside it; whether the A1 build fits in the machine's 47 GB when it runs alone is not known.
 - Noted and left: `m_axi_rvalid`, `m_axi_bvalid` and `ring_in_valid` pass through a gate or a clock gate's enable before their first flop, as the specification's port section states. A B that comes after its AW handshake but before the burst's last W beat, which AXI4 forbids, is counted (design review U3).
 - With three lanes the 16-entry line table holds about nine valid entries at most, so entries 10 to 15 are never taken (found while analysing the surviving mutants); left as the plan sized it.
