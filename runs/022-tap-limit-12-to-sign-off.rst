@@ -102,7 +102,7 @@ Whole sign-off
 
 Data slew passes in every corner (worst 304.3 ps at SS, 282.1 at TT, 279.6 at FF, against 320 ps), so the two rows that ``signoff/pending`` held for run 019's pins match nothing, which the command counts as a failure; they are removed. Static IR drop is 2.51% on VSS and 2.22% on VDD.
 
-Clock slew at TT, the corner at which sign-off judges it, is a new miss: 31 clock pins over 60 ps in both modes (run 019: 26.9 ps worst at TT). A timing session on sign-off's TT parasitics shows the worst pin's leaf net, driven by ``clkbuf_1_1__f_u_iterator/packet_clk_clone2`` (BUFx12f, 11 loads, 20.1 fF): 7.6 ps of slew at the driver, 102.8 ps at ``u_iterator/packet_inner_count[10]`` after 30.9 ps of wire; the same session on the SS parasitics reads 102.65 ps there. The buffer stands about 22 um from its 11 flops (at (49.2, 17.8) um, the flops at x = 70.3 to 73.3 um and y = 10.8 to 14.9 um), and the net's wire runs mostly on M2 and M3; the buffer hangs from the third clone of the iterator's packet clock gate (``u_iterator/packet_gate/u_gate_clone2`` at (49.0, 10.8) um), whose registers run from x = 42 to 73 um, so the gate split grouped registers 30 um apart and the tree put both of the clone's leaf buffers beside the gate (the other, at x = 42.3 um, also drives two flops at x = 70 um). Bounding the span of a split gate's group is the fix to try next. The two items are in ``signoff/pending``. With the stale rows removed and these two added, ``signoff run signoff/acc_engine.toml --only electrical,clocks -j 4`` on the same database (at ``6947226``, 35 minutes) gives:
+Clock slew at TT, the corner at which sign-off judges it, is a new miss: 31 clock pins over 60 ps in both modes (run 019: 26.9 ps worst at TT). A timing session on sign-off's TT parasitics shows the worst pin's leaf net, driven by ``clkbuf_1_1__f_u_iterator/packet_clk_clone2`` (BUFx12f, 11 loads, 20.1 fF): 7.6 ps of slew at the driver, 102.8 ps at ``u_iterator/packet_inner_count[10]`` after 30.9 ps of wire; the same session on the SS parasitics reads 102.65 ps there. The buffer stands about 22 um from its 11 flops (at (49.2, 17.8) um, the flops at x = 70.3 to 73.3 um and y = 10.8 to 14.9 um), and the net's wire runs mostly on M2 and M3; the buffer hangs from the third clone of the iterator's packet clock gate (``u_iterator/packet_gate/u_gate_clone2`` at (49.0, 10.8) um), whose registers run from x = 42 to 73 um, so the gate split grouped registers 30 um apart and the tree put both of the clone's leaf buffers beside the gate (the other, at x = 42.3 um, also drives two flops at x = 70 um). Bounding the span of a split gate's group is the fix to try next. The two items are in ``signoff/pending``. With the stale rows removed and these two added, ``signoff run signoff/acc_engine.toml --only electrical,clocks -j 4`` on the same database, with the rows as they stand at this commit (35 minutes), gives:
 
 .. code-block:: text
 

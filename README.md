@@ -2,7 +2,7 @@
 
 `acc_engine` is the typed accumulate-on-unpack engine of a 200 Gb/s NIC port. It takes 256-bit payload beats from the wire, walks a two-level strided descriptor to turn every element into a host address, and applies sum, min, max or replace on FP64, FP32, INT64 and INT32 into a 32 KiB two-way write-back cache, which fills and evicts over a 256-bit AXI4 master. Completions leave on a 64-bit port, and descriptors, checkpoints and status are reached over a register ring on its own 125 MHz clock. The block is implemented flat in ASAP7 at 875 MHz with OpenROAD-flow-scripts: 20 SRAM macros, three lanes (24 bytes per cycle) and 132,602 synthesised cells (run 021).
 
-Status: not signed off. Run 022 lays out the RTL at this commit (the RTL of `df64006`, which mends four faults that simulation found after the last layout: a fill error that handed the next fills of its set each other's data, stray R and B responses taken before their ID's address handshake, a brief overlap of the two resets that cleared the AXI4 master without its drain, and a packet boundary inside a 4-byte pair that cost about four cycles a packet; `doc/design_review.rst`, rows T3 to T6 and U1 to U4). The whole sign-off command on run 022's final database gave SIGNOFF FAIL: 26 checks pass, among them setup (+25.3 ps at SS), hold (+9.9 ps at FF), routing, DRC, LVS, IR drop and data slew, which was open on run 019 and now passes (304.3 ps worst at SS against 320 ps). It failed on clock slew at TT (31 clock pins over 60 ps, worst 111.97 ps), a new miss, and on electrical only because two pending rows for run 019's slew pins no longer matched anything; those rows are removed at this commit and the clock-slew items have rows of their own. With these rows, `signoff run signoff/acc_engine.toml --only electrical,clocks` on the same database at `6947226` gives electrical PASS (13 of 13) and clocks OPEN, so the rows match exactly what fails. Our own checks pass except the four-state reset check, which the reset mend broke (below). Revision A1 has not been rebuilt on run 022: `make a1-layout` applied change 1 (one AO21 in `spare_79`, with 2 marks of the router's checker left on M2 around `u_miss` nets) and routed change 2 (twelve gates and the flag flop in `spare_100` and `spare_69`) in four rounds, and then its OpenROAD process grew to 40.5 GB in the router's check and the kernel stopped it for want of memory, so A1 has no final database, sign-off or own checks on this RTL, and its idle power is still unmeasured. No release has been made.
+Status: not signed off. Run 022 lays out the RTL at this commit (the RTL of `df64006`, which mends four faults that simulation found after the last layout: a fill error that handed the next fills of its set each other's data, stray R and B responses taken before their ID's address handshake, a brief overlap of the two resets that cleared the AXI4 master without its drain, and a packet boundary inside a 4-byte pair that cost about four cycles a packet; `doc/design_review.rst`, rows T3 to T6 and U1 to U4). The whole sign-off command on run 022's final database gave SIGNOFF FAIL: 26 checks pass, among them setup (+25.3 ps at SS), hold (+9.9 ps at FF), routing, DRC, LVS, IR drop and data slew, which was open on run 019 and now passes (304.3 ps worst at SS against 320 ps). It failed on clock slew at TT (31 clock pins over 60 ps, worst 111.97 ps), a new miss, and on electrical only because two pending rows for run 019's slew pins no longer matched anything; those rows are removed at this commit and the clock-slew items have rows of their own. With these rows, `signoff run signoff/acc_engine.toml --only electrical,clocks` on the same database, with the rows as they stand at this commit, gives electrical PASS (13 of 13) and clocks OPEN, so the rows match exactly what fails. Our own checks pass except the four-state reset check, which the reset mend broke (below). Revision A1 has not been rebuilt on run 022: `make a1-layout` applied change 1 (one AO21 in `spare_79`, with 2 marks of the router's checker left on M2 around `u_miss` nets) and routed change 2 (twelve gates and the flag flop in `spare_100` and `spare_69`) in four rounds, and then its OpenROAD process grew to 40.5 GB in the router's check and the kernel stopped it for want of memory, so A1 has no final database, sign-off or own checks on this RTL, and its idle power is still unmeasured. No release has been made.
 
 ![Final database, run 022](runs/022-final.png)
 
