@@ -6,7 +6,7 @@ SIGNOFF ?= signoff
 CONFIG := signoff/acc_engine.toml
 A1_CONFIG := signoff/acc_engine_a1.toml
 SIGNOFF_FUNCTION := lock,design,bench,mutants,coverage
-UNIT_TESTS := lane-test front-test cache-test miss-test ring-test
+UNIT_TESTS := lane-test front-test cache-test miss-test ring-test reset-x-rtl
 
 include $(sort $(wildcard mk/*.mk))
 

@@ -26,6 +26,56 @@ proc clock_input_net {inst} {
   return "NULL"
 }
 
+# Leaf buffers to their registers
+# The tree builder places a leaf buffer at a point of its own topology, which can
+# stand well away from the registers that it drives. The leaf nets run mostly on
+# M2 and M3, so a long leaf net is slow, while the net above it runs on the clock
+# layers. A leaf buffer more than 10 um (Manhattan) from its registers' centroid
+# is moved there, with the dummy loads that the builder put beside it; the
+# detailed placement after repair legalises them. On run 021's placed database with
+# the gate split of run 023, 21 of 2,154 leaf buffers stood that far, the farthest
+# 31.7 um from its five registers.
+set dbu [$block getDbUnitsPerMicron]
+set moved_leaves 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} {
+    continue
+  }
+  set net [[$inst findITerm Y] getNet]
+  set xs {}
+  set ys {}
+  set dummies {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set sink [$iterm getInst]
+    set master [[$sink getMaster] getName]
+    if {[string match clkload* [$sink getName]]} {
+      lappend dummies $sink
+    } elseif {![string match BUF* $master] && ![string match *INV* $master] && ![is_clock_gate $sink]} {
+      set box [$sink getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2.0}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    }
+  }
+  if {![llength $xs]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set dx [expr {round([tcl::mathop::+ {*}$xs] / [llength $xs] - ([$box xMin] + [$box xMax]) / 2.0)}]
+  set dy [expr {round([tcl::mathop::+ {*}$ys] / [llength $ys] - ([$box yMin] + [$box yMax]) / 2.0)}]
+  if {abs($dx) + abs($dy) <= 10 * $dbu} {
+    continue
+  }
+  foreach cell [concat [list $inst] $dummies] {
+    set location [$cell getLocation]
+    $cell setLocation [expr {[lindex $location 0] + $dx}] [expr {[lindex $location 1] + $dy}]
+  }
+  incr moved_leaves
+}
+utl::info FLW 1115 "$moved_leaves leaf buffers moved to their registers"
+
 # Propagated clocks
 # SDC_FILE is unset by now, so the constraints come under our own name.
 set ::clock_tree_built 1

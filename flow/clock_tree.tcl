@@ -43,41 +43,51 @@ if {[llength $::acc_macro_clocks] != 20} {
 # the insertion delay. A gate whose registers spread over more than 60 um of half
 # perimeter is therefore split as well, at any count, at the widest gap between
 # its registers.
+#
+# Below that span the builder still hangs a gate's leaf buffers beside the gate.
+# In run 022 two gate clones of the iterator each clocked two bunches of registers
+# 20 and 24 um apart, with the gate beside one bunch; the leaf buffers of the far
+# bunch stood beside the gate, and those 31 register clock pins were the only ones
+# over 60 ps of slew (up to 112 ps at TT). A gate group whose registers leave an
+# empty gap of more than 15 um along its longer side is therefore cut at that gap
+# (on run 021's placed database: 486 groups from 230 gates, against 457).
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set group_size 86
 set spread_span 60.0
+set gap_limit 15.0
 
 # Sinks are {object x y}. A group over the count is cut along the longer side, in
 # proportion to the number of groups on each side of the cut. A group over the
-# spread is cut at its widest gap along the longer side.
-proc split_by_location {sinks limit {spread_span ""}} {
+# spread, or one whose sinks leave an empty gap wider than gap_limit along the
+# longer side, is cut at that widest gap.
+proc split_by_location {sinks limit {spread_span ""} {gap_limit ""}} {
   set xs [lmap sink $sinks {lindex $sink 1}]
   set ys [lmap sink $sinks {lindex $sink 2}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
   set size [llength $sinks]
   set spread [expr {$spread_span ne "" && $size > 1 && $width + $height > $spread_span}]
-  if {$size <= $limit && !$spread} {
-    return [list $sinks]
-  }
   set axis [expr {$width >= $height ? 1 : 2}]
   set sorted [lsort -real -index $axis $sinks]
+  set cut 1
+  set widest -1.0
+  for {set index 1} {$index < $size} {incr index} {
+    set gap [expr {[lindex $sorted $index $axis] - [lindex $sorted [expr {$index - 1}] $axis]}]
+    if {$gap > $widest} {
+      set widest $gap
+      set cut $index
+    }
+  }
+  set gapped [expr {$gap_limit ne "" && $widest > $gap_limit}]
+  if {$size <= $limit && !$spread && !$gapped} {
+    return [list $sinks]
+  }
   if {$size > $limit} {
     set count [expr {max(2, ($size + $limit - 1) / $limit)}]
     set cut [expr {round(double($size) * ($count / 2) / $count)}]
-  } else {
-    set cut 1
-    set widest -1.0
-    for {set index 1} {$index < $size} {incr index} {
-      set gap [expr {[lindex $sorted $index $axis] - [lindex $sorted [expr {$index - 1}] $axis]}]
-      if {$gap > $widest} {
-        set widest $gap
-        set cut $index
-      }
-    }
   }
-  return [concat [split_by_location [lrange $sorted 0 [expr {$cut - 1}]] $limit $spread_span] \
-    [split_by_location [lrange $sorted $cut end] $limit $spread_span]]
+  return [concat [split_by_location [lrange $sorted 0 [expr {$cut - 1}]] $limit $spread_span $gap_limit] \
+    [split_by_location [lrange $sorted $cut end] $limit $spread_span $gap_limit]]
 }
 
 set split 0
@@ -95,7 +105,7 @@ foreach iterm [[[$block findBTerm core_clk] getNet] getITerms] {
       lappend registers [list $sink [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
     }
   }
-  set groups [split_by_location $registers $group_size $spread_span]
+  set groups [split_by_location $registers $group_size $spread_span $gap_limit]
   set count [llength $groups]
   if {$count < 2} {
     continue

@@ -22,7 +22,7 @@ module acc_reset (
   logic ring_rst_n_sync;
   logic ring_rst_n_core;
   logic both_low;
-  logic [4:0] overlap_count;
+  logic [COLD_CYCLES-1:0] overlap_history;
 
   // Synchronisers
   acc_sync u_core_sync (
@@ -59,14 +59,15 @@ module acc_reset (
   // not clear the master, because the fabric is not reset with it and would
   // be left with open bursts. The master is cleared only once both have been
   // low together for COLD_CYCLES, and it drains as for a core reset before that.
+  // The overlap is kept as a history of the both-low term rather than a count,
+  // so that a cold reset fills it with ones from any power-up state and needs
+  // no reset of its own: axi_reset rises at the edge that ends the
+  // (COLD_CYCLES + 1)th both-low cycle in a row.
   assign both_low = !core_rst_n_sync && !ring_rst_n_core;
 
   always_ff @(posedge core_clk) begin
-    if (!both_low)
-      overlap_count <= '0;
-    else if (overlap_count < 5'(COLD_CYCLES))
-      overlap_count <= overlap_count + 5'd1;
-    axi_reset <= both_low && overlap_count >= 5'(COLD_CYCLES);
+    overlap_history <= {overlap_history[COLD_CYCLES-2:0], both_low};
+    axi_reset <= both_low && &overlap_history;
   end
 
   // Ring domain
