@@ -4,6 +4,8 @@ set ::eco_flow_dir [file dirname [file normalize [info script]]]
 set ::eco_changed_nets {}
 set ::eco_rebuilt_nets {}
 set ::eco_used_spares {}
+# Boxes (DBU) of the wires that the ECO wrote, kept and new, for the router's check
+set ::eco_wire_boxes {}
 
 proc eco_mark_changed {net} {
   if {$net ne "NULL" && [lsearch -exact $::eco_changed_nets [$net getName]] < 0} {
@@ -283,76 +285,109 @@ proc eco_route_changed {work_dir} {
   utl::warn FLW 1055 "eco route: the router's checker still finds violations on [llength $nets] nets after $passes passes, see $work_dir"
 }
 
-# Nets in the violations that the router's checker finds within 5 um of the
-# box of the changed nets' pins, in which their new wires lie. Violations within 0.5 um of the checked box's
-# edge are the box's own cut, and supply nets are never routed again.
+# Nets in the violations that the router's checker finds next to the wires that
+# the ECO wrote and the changed nets' cells. The checker's memory grows faster
+# than the area it checks: one box over the changed nets' pins (148 x 110 um on
+# run 020) passed 32 GB on run 022's database and stopped A1's build, while a box
+# of 30 x 30 um takes 5.5 GB and 13 s on eight threads. So the check runs on a
+# grid of 10 um tiles that those wires and cells touch (with 1 um around them),
+# joined along each row into runs of up to four tiles, each checked with 2 um
+# around it. A violation within 0.5 um of a checked box's edge is that box's own
+# cut; one that more boxes find counts once. Supply nets are never routed again.
 proc eco_check_changed {work_dir} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  set x_min 1e12
-  set y_min 1e12
-  set x_max -1e12
-  set y_max -1e12
+  set tile [expr {10 * $dbu}]
+  set around [expr {1 * $dbu}]
+  set boxes $::eco_wire_boxes
   foreach name $::eco_changed_nets {
-    set net [$block findNet $name]
-    foreach box [lmap iterm [$net getITerms] {[$iterm getInst] getBBox}] {
-      set x_min [expr {min($x_min, [$box xMin])}]
-      set y_min [expr {min($y_min, [$box yMin])}]
-      set x_max [expr {max($x_max, [$box xMax])}]
-      set y_max [expr {max($y_max, [$box yMax])}]
+    foreach iterm [[$block findNet $name] getITerms] {
+      set box [[$iterm getInst] getBBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
   }
-  set margin [expr {5 * $dbu}]
-  set box [list [expr {int($x_min - $margin)}] [expr {int($y_min - $margin)}] \
-    [expr {int($x_max + $margin)}] [expr {int($y_max + $margin)}]]
+  set tiles [dict create]
+  foreach box $boxes {
+    lassign $box x_min y_min x_max y_max
+    for {set row [expr {($y_min - $around) / $tile}]} {$row <= ($y_max + $around) / $tile} {incr row} {
+      for {set column [expr {($x_min - $around) / $tile}]} {$column <= ($x_max + $around) / $tile} {incr column} {
+        dict set tiles $row $column 1
+      }
+    }
+  }
+  set runs {}
+  foreach row [lsort -integer [dict keys $tiles]] {
+    set columns [lsort -integer [dict keys [dict get $tiles $row]]]
+    set first [lindex $columns 0]
+    set last $first
+    foreach column [concat [lrange $columns 1 end] [list ""]] {
+      if {$column ne "" && $column == $last + 1 && $column - $first < 4} {
+        set last $column
+        continue
+      }
+      lappend runs [list [expr {$first * $tile}] [expr {$row * $tile}] [expr {($last + 1) * $tile}] [expr {($row + 1) * $tile}]]
+      set first $column
+      set last $column
+    }
+  }
   file mkdir $work_dir
-  set report $work_dir/eco_check.rpt
   set started [clock seconds]
-  drt::check_drc -box $box -output_file $report -marker_name eco_check
+  set margin [expr {2 * $dbu}]
   set edge [expr {0.5 * $dbu}]
   set nets {}
-  set count 0
-  set file [open $report]
-  set sources {}
-  while {[gets $file line] >= 0} {
-    if {[regexp {^\s*srcs:(.*)$} $line -> words]} {
-      set sources {}
-      foreach word [split [string trim $words]] {
-        if {[string match net:* $word]} {
-          lappend sources [string range $word 4 end]
+  set seen [dict create]
+  set index 0
+  foreach run $runs {
+    incr index
+    lassign $run x_min y_min x_max y_max
+    set box [list [expr {$x_min - $margin}] [expr {$y_min - $margin}] [expr {$x_max + $margin}] [expr {$y_max + $margin}]]
+    set report $work_dir/eco_check_$index.rpt
+    drt::check_drc -box $box -output_file $report -marker_name eco_check
+    set file [open $report]
+    set sources {}
+    set kind ""
+    while {[gets $file line] >= 0} {
+      if {[regexp {^\s*srcs:(.*)$} $line -> words]} {
+        set sources {}
+        foreach word [split [string trim $words]] {
+          if {[string match net:* $word]} {
+            lappend sources [string range $word 4 end]
+          }
         }
-      }
-    } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> left bottom right top]} {
-      if {$left * $dbu < [lindex $box 0] + $edge || $bottom * $dbu < [lindex $box 1] + $edge
-          || $right * $dbu > [lindex $box 2] - $edge || $top * $dbu > [lindex $box 3] - $edge} {
-        continue
-      }
-      # Only a violation that involves a net of this ECO is its own: the
-      # checker also reports marks across the routed A0 block that the
-      # router left (end-of-line keep-outs, mostly), which sign-off passes.
-      set own 0
-      foreach name $sources {
-        if {[lsearch -exact $::eco_changed_nets $name] >= 0} {
-          set own 1
+      } elseif {[regexp {^\s*violation type:\s*(.*)$} $line -> type]} {
+        set kind $type
+      } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> left bottom right top]} {
+        if {$left * $dbu < [lindex $box 0] + $edge || $bottom * $dbu < [lindex $box 1] + $edge
+            || $right * $dbu > [lindex $box 2] - $edge || $top * $dbu > [lindex $box 3] - $edge} {
+          continue
         }
-      }
-      if {!$own} {
-        continue
-      }
-      incr count
-      foreach name $sources {
-        set net [$block findNet $name]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}
-            && [lsearch -exact $nets [$net getName]] < 0} {
-          lappend nets [$net getName]
+        # Only a violation that involves a net of this ECO is its own: the
+        # checker also reports marks across the routed A0 block that the
+        # router left (end-of-line keep-outs, mostly), which sign-off passes.
+        set own 0
+        foreach name $sources {
+          if {[lsearch -exact $::eco_changed_nets $name] >= 0} {
+            set own 1
+          }
+        }
+        set key [list $kind $left $bottom $right $top [lsort $sources]]
+        if {!$own || [dict exists $seen $key]} {
+          continue
+        }
+        dict set seen $key 1
+        foreach name $sources {
+          set net [$block findNet $name]
+          if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}
+              && [lsearch -exact $nets [$net getName]] < 0} {
+            lappend nets [$net getName]
+          }
         }
       }
     }
+    close $file
   }
-  close $file
-  utl::info FLW 1056 [format "eco check: %d violations within %.1f x %.1f um, %d nets in them, %d s" $count \
-    [expr {([lindex $box 2] - [lindex $box 0]) / double($dbu)}] [expr {([lindex $box 3] - [lindex $box 1]) / double($dbu)}] \
-    [llength $nets] [expr {[clock seconds] - $started}]]
+  utl::info FLW 1056 [format "eco check: %d violations in %d boxes along the changed wires, %d nets in them, %d s" \
+    [dict size $seen] [llength $runs] [llength $nets] [expr {[clock seconds] - $started}]]
   return $nets
 }
 
@@ -360,6 +395,19 @@ proc eco_check_changed {work_dir} {
 # adds to the wire that the net has, NEW starts it again. Kept shapes come
 # first, each as a path of its own, then the router's opcodes; junction
 # numbers are mapped, since they count entries of the encoding.
+# Records the box of a wire from the point (x, y) back to the last point of its
+# path, if any, for the router's check, and gives the point back
+proc eco_wire_box {x y args} {
+  if {[llength $args] == 2} {
+    lassign $args x_last y_last
+    lappend ::eco_wire_boxes [list [expr {min($x, $x_last)}] [expr {min($y, $y_last)}] \
+      [expr {max($x, $x_last)}] [expr {max($y, $y_last)}]]
+  } else {
+    lappend ::eco_wire_boxes [list $x $y $x $y]
+  }
+  return [list $x $y]
+}
+
 proc eco_apply_wires {path} {
   set block [ord::get_db_block]
   set tech [[ord::get_db] getTech]
@@ -383,48 +431,63 @@ proc eco_apply_wires {path} {
           $encoder begin [odb::dbWire_create $net]
         }
         set junctions [dict create]
+        set points [dict create]
+        set last ""
       }
       KEEP_TECH_VIA {
         set via [$tech findVia [lindex $fields 1]]
         $encoder newPath [$via getBottomLayer] ROUTED
         $encoder addPoint [lindex $fields 2] [lindex $fields 3]
         $encoder addTechVia $via
+        eco_wire_box [lindex $fields 2] [lindex $fields 3]
       }
       KEEP_VIA {
         set via [eco_block_via [lrange $fields 3 end]]
         $encoder newPath [$via getBottomLayer] ROUTED
         $encoder addPoint [lindex $fields 1] [lindex $fields 2]
         $encoder addVia $via
+        eco_wire_box [lindex $fields 1] [lindex $fields 2]
       }
       KEEP_RECT {
         eco_encode_rect $encoder [$tech findLayer [lindex $fields 1]] {*}[lrange $fields 2 5]
+        lappend ::eco_wire_boxes [lrange $fields 2 5]
       }
       PATH {
         $encoder newPath [$tech findLayer [lindex $fields 1]] [lindex $fields 2]
+        set last ""
       }
       JUNCTION {
         $encoder newPath [dict get $junctions [lindex $fields 1]] [lindex $fields 2]
+        set last [expr {[dict exists $points [lindex $fields 1]] ? [dict get $points [lindex $fields 1]] : {}}]
       }
       SHORT {
         $encoder newPathShort [dict get $junctions [lindex $fields 1]] \
           [$tech findLayer [lindex $fields 2]] [lindex $fields 3]
+        set last [expr {[dict exists $points [lindex $fields 1]] ? [dict get $points [lindex $fields 1]] : {}}]
       }
       VWIRE {
         $encoder newPathVirtualWire [dict get $junctions [lindex $fields 1]] \
           [$tech findLayer [lindex $fields 2]] [lindex $fields 3]
+        set last [expr {[dict exists $points [lindex $fields 1]] ? [dict get $points [lindex $fields 1]] : {}}]
       }
       POINT {
         dict set junctions [lindex $fields 1] [$encoder addPoint [lindex $fields 2] [lindex $fields 3]]
+        set last [eco_wire_box {*}[lrange $fields 2 3] {*}$last]
+        dict set points [lindex $fields 1] $last
       }
       POINT_EXT {
         dict set junctions [lindex $fields 1] \
           [$encoder addPoint [lindex $fields 2] [lindex $fields 3] [lindex $fields 4]]
+        set last [eco_wire_box {*}[lrange $fields 2 3] {*}$last]
+        dict set points [lindex $fields 1] $last
       }
       TECH_VIA {
         dict set junctions [lindex $fields 1] [$encoder addTechVia [$tech findVia [lindex $fields 2]]]
+        dict set points [lindex $fields 1] $last
       }
       VIA {
         dict set junctions [lindex $fields 1] [$encoder addVia [eco_block_via [lrange $fields 2 end]]]
+        dict set points [lindex $fields 1] $last
       }
       RECT {
         $encoder addRect {*}[lrange $fields 1 4]
