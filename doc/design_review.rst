@@ -198,7 +198,7 @@ The plan was reviewed before any design work by reviewers who had only the requi
      - It names them: those of the line that wait in lookup when the fill's second beat arrives, at most one group. Every later element of the line fills it again.
      - ``errors`` (fill errors), cache unit bench
    * - U5
-     - The cold reset's overlap counter (``overlap_count``, T5) has no reset of its own. From an unknown state a cold reset never makes it known in four-state simulation, so ``axi_reset``, nine AXI4 master outputs, ``in_ready`` and ``cpl_valid`` stay unknown after the reset, which a chip's simulation would show. In silicon it powers up to some value and saturates, so the master is cleared.
+     - The cold reset's overlap counter of T5 had no reset of its own. From an unknown state a cold reset never made it known in four-state simulation, so ``axi_reset``, nine AXI4 master outputs, ``in_ready`` and ``cpl_valid`` stayed unknown after the reset, which a chip's simulation would show. In silicon it powered up to some value and saturated, so the master was cleared.
      - serious
-     - Open. ``make reset-x`` fails on the RTL and on run 022's netlist. The mend (a count that a cold reset makes known from any state, such as a 23-stage shift register of the both-low term) needs a new layout.
-     - ``make reset-x`` (fails)
+     - The overlap is a 23-stage history of the both-low term (``overlap_history`` in the reset unit), which a cold reset fills with ones from any state; ``axi_reset`` rises at the same edge as before. The four-state check on the RTL runs with the unit benches. On a netlist it waits for the first layout of this RTL (run 023).
+     - ``make reset-x-rtl`` (passes; failed on the counter), ``resets``

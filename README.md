@@ -2,7 +2,7 @@
 
 `acc_engine` is the typed accumulate-on-unpack engine of a 200 Gb/s NIC port. It takes 256-bit payload beats from the wire, walks a two-level strided descriptor to turn every element into a host address, and applies sum, min, max or replace on FP64, FP32, INT64 and INT32 into a 32 KiB two-way write-back cache, which fills and evicts over a 256-bit AXI4 master. Completions leave on a 64-bit port, and descriptors, checkpoints and status are reached over a register ring on its own 125 MHz clock. The block is implemented flat in ASAP7 at 875 MHz with OpenROAD-flow-scripts: 20 SRAM macros, three lanes (24 bytes per cycle) and 132,602 synthesised cells (run 021).
 
-Status: not signed off. Run 022 lays out the RTL at this commit (the RTL of `df64006`, which mends four faults that simulation found after the last layout: a fill error that handed the next fills of its set each other's data, stray R and B responses taken before their ID's address handshake, a brief overlap of the two resets that cleared the AXI4 master without its drain, and a packet boundary inside a 4-byte pair that cost about four cycles a packet; `doc/design_review.rst`, rows T3 to T6 and U1 to U4). The whole sign-off command on run 022's final database gave SIGNOFF FAIL: 26 checks pass, among them setup (+25.3 ps at SS), hold (+9.9 ps at FF), routing, DRC, LVS, IR drop and data slew, which was open on run 019 and now passes (304.3 ps worst at SS against 320 ps). It failed on clock slew at TT (31 clock pins over 60 ps, worst 111.97 ps), a new miss, and on electrical only because two pending rows for run 019's slew pins no longer matched anything; those rows are removed at this commit and the clock-slew items have rows of their own. With these rows, `signoff run signoff/acc_engine.toml --only electrical,clocks` on the same database, with the rows as they stand at this commit, gives electrical PASS (13 of 13) and clocks OPEN, so the rows match exactly what fails. Our own checks pass except the four-state reset check, which the reset mend broke (below). Revision A1 has not been rebuilt on run 022: `make a1-layout` applied change 1 (one AO21 in `spare_79`, with 2 marks of the router's checker left on M2 around `u_miss` nets) and routed change 2 (twelve gates and the flag flop in `spare_100` and `spare_69`) in four rounds, and then its OpenROAD process grew to 40.5 GB in the router's check and the kernel stopped it for want of memory, so A1 has no final database, sign-off or own checks on this RTL, and its idle power is still unmeasured. No release has been made.
+Status: not signed off. The RTL at this commit is that of run 022 (`df64006`, whose four mends are in `doc/design_review.rst`, rows T3 to T6 and U1 to U4) with one change: the reset unit keeps the overlap of the two resets as a 23-stage history of the both-low term instead of a counter without reset, so that a cold reset makes the AXI4 master's reset known from any state (row U5); the four-state reset check passes on this RTL and runs with the unit benches. This RTL is laid out only through global routing (run 023, `runs/023-reset-history-and-leaf-spans.rst`), with a clock tree that cuts gate groups at gaps over 15 um and moves far leaf buffers to their registers; its detailed routing, final database and sign-off are not run, since detailed routing takes about 3.5 hours. The A0 figures below are therefore run 022's, of the RTL of `df64006`: the whole sign-off command gave SIGNOFF FAIL there, with 26 checks passing (setup +25.3 ps at SS, hold +9.9 ps at FF, routing, DRC, LVS, IR drop, data slew 304.3 ps against 320 ps) and clock slew at TT failing on 31 register clock pins (worst 111.97 ps); with the pending rows of this commit, `--only electrical,clocks` on that database gives electrical PASS and clocks OPEN. On run 023's global-routed database the worst register clock slew reads 29.1 ps at the slow corner with global-route parasitics, where the same session reads 123.5 ps on run 022's. Revision A1 has no final database on this RTL or on run 022's: the router's check that stopped run 022's A1 build at 40.5 GB now runs in tiles (245 s, 6.7 GB peak in a trial on run 022), and the trial then stopped in change 2's second routing pass (a released neighbour's via could not move). No release has been made.
 
 ![Final database, run 022](runs/022-final.png)
 
@@ -10,7 +10,7 @@ Run 022's final database: macro wall along the north edge with the tag RAM at it
 
 ## Targets and results
 
-A0's figures come from run 022 (`runs/022-tap-limit-12-to-sign-off.rst`): the RTL of this commit, synthesis and placement of run 021 and the flow of `be904ca` from the clock tree to the final database, measured by `signoff run signoff/acc_engine.toml -j 8 --record` at `79482ca` (whose flow is that of `be904ca`), with the pending rows of the last landing (`runs/signoff.csv`) and `make own-checks` at the same commit. The SRAM models are typical-only, so paths through the macros and the macros' power are estimates.
+A0's figures come from run 022 (`runs/022-tap-limit-12-to-sign-off.rst`): the RTL of `df64006` (this commit's RTL differs only in the reset unit's overlap history), synthesis and placement of run 021 and the flow of `be904ca` from the clock tree to the final database, measured by `signoff run signoff/acc_engine.toml -j 8 --record` at `79482ca` (whose flow is that of `be904ca`), with the pending rows of that landing (`runs/signoff.csv`) and `make own-checks` at the same commit. The SRAM models are typical-only, so paths through the macros and the macros' power are estimates.
 
 | Target | Specification | Result (run 022) | Source |
 |---|---|---|---|
@@ -18,7 +18,7 @@ A0's figures come from run 022 (`runs/022-tap-limit-12-to-sign-off.rst`): the RT
 | Hold at FF | 8 ps uncertainty | +9.9 ps, passes (both modes) | sign-off `slack` |
 | Clock insertion, root gates included | 350 ps | 325.9 ps at SS, 269.7 at TT, 242.5 at FF, passes | `make layout-checks` |
 | Core skew | 80 ps | 54.6 ps at SS, 52.1 at TT, 51.8 at FF, passes | `make layout-checks` |
-| Clock slew | 60 ps (sign-off's limit) | open: 31 of 18,832 clock pins over at TT in both modes (worst 111.97 ps, `u_iterator/packet_inner_count[10]`, on one leaf net of the iterator's packet gate whose wire reads 30.9 ps at TT); sign-off judges clock slew at TT only | sign-off `clocks` |
+| Clock slew | 60 ps (sign-off's limit) | open on run 022: 31 of 18,832 clock pins over at TT in both modes (worst 111.97 ps, `u_iterator/packet_inner_count[10]`, on one leaf net of the iterator's packet gate whose wire reads 30.9 ps at TT); sign-off judges clock slew at TT only. Run 023 (not routed): worst register clock pin 29.1 ps at SS with global-route parasitics, an estimate that reads 123.5 ps on run 022's global-routed database | sign-off `clocks`; run 023 record |
 | Data slew | 320 ps | passes: worst 304.3 ps at SS, 282.1 at TT, 279.6 at FF | sign-off `electrical` |
 | Hit throughput | 8 bytes per lane and cycle, 3 or 4 lanes | 8.000 (65,280 bytes in 2,720 cycles, 3 lanes); split FP32 words 7,168 bytes in 299 cycles | sign-off goal, bench figures |
 | Cells | 50,000 planned, 150,000 at most synthesised | 132,602 synthesised | sign-off `size` |
@@ -33,10 +33,10 @@ A0's figures come from run 022 (`runs/022-tap-limit-12-to-sign-off.rst`): the RT
 | Spares | 2% of cell area, every cell within 20 um | 2.39% of the other cells, farthest cell 16.3 um | `make layout-checks` |
 | Macro clock lead | at least 0 ps after routing (plan) | least 23.4 / 13.9 / 8.8 ps at SS / TT / FF | `make layout-checks` |
 | Scan | sixteen core chains and one ring chain | 17 chains, 18,698 flops stitched; the shift simulation passes on every chain of the final netlist | `make scan-shift` |
-| Reset | no control output unknown after reset | fails on the RTL and on the final netlist: after the cold reset of four ring cycles from an unknown state, 11 control outputs on the RTL (nine of the AXI4 master's, `in_ready` and `cpl_valid`, which wait for the master's drain) and 10 on the netlist stay unknown through the 400 core cycles checked (Icarus, four-state), because the reset unit's overlap counter starts unknown and a cold reset never clears it | `make reset-x` |
+| Reset | no control output unknown after reset | passes on the RTL of this commit (`make reset-x-rtl`, in CI); failed on run 022's RTL and netlist, where 11 control outputs on the RTL (nine of the AXI4 master's, `in_ready` and `cpl_valid`) and 10 on the netlist stayed unknown after the cold reset because the overlap counter started unknown; no netlist of this RTL yet | `make reset-x` |
 | Function, equivalence, crossings | bench, gate-level runs, proofs | bench (16 of 16), coverage, mutants (27 of 30, 7 known survivors in `doc/mutants.rst`), gate-level runs (24 of 24), equivalence with synthesis, structure and crossings pass | sign-off |
 
-Revision A1 on run 022: not built (see the status above). `make a1-synth` and `make a1-patch-check` pass on this RTL (the patches apply without offset, alone and in turn), so only the layout step is missing.
+Revision A1 on this RTL: not built (see the status above). `make a1-patch-check` passes on this RTL (the patches apply without offset, alone and in turn, and do not touch the reset unit).
 
 The last A1 measured is run 020, built from run 019's final database with `make a1-layout` at `ca496e7`; sign-off is `signoff run signoff/acc_engine_a1.toml -j 8 --record` on it at `ca496e7`, with power and IR drop run again with `--only power,ir` after the workload's run name was corrected in the configuration (same commit):
 
@@ -59,17 +59,17 @@ That table is of the RTL before the four mends and of run 019's layout, and says
 
 ## What is closed and what is open
 
-Closed: the specification (`doc/interface.rst`) with revision A1, the plan with the frozen outline and the repair margins derived from sign-off, the review table, the Murphi models and the bank-map enumeration, the reference model with a revision switch, the full-size RTL and its unit benches, the self-checking bench with mutants and coverage in CI and its A1 runs, constraints for `func` and `shift`, the flow to the GDS with its own hooks, and, on run 022, every sign-off check but clock slew at TT (setup, hold, data slew, routing, DRC, LVS, IR drop, power, equivalence, gate-level runs, crossings, the die area goal) and every own check but the reset check (clock insertion and skew, SLVT share, gated flops, spares, idle power, scan shift); the integration notes, the A1 RTL patches, ECO scripts and sign-off configuration, the GDS comparison and the spare-cell map.
+Closed: the specification (`doc/interface.rst`) with revision A1, the plan with the frozen outline and the repair margins derived from sign-off, the review table, the Murphi models and the bank-map enumeration, the reference model with a revision switch, the full-size RTL and its unit benches, the self-checking bench with mutants and coverage in CI and its A1 runs, constraints for `func` and `shift`, the flow to the GDS with its own hooks, and, on run 022, every sign-off check but clock slew at TT (setup, hold, data slew, routing, DRC, LVS, IR drop, power, equivalence, gate-level runs, crossings, the die area goal) and every own check but the reset check (clock insertion and skew, SLVT share, gated flops, spares, idle power, scan shift); the reset check on the RTL of this commit; the integration notes, the A1 RTL patches, ECO scripts and sign-off configuration, the GDS comparison and the spare-cell map.
 
 Open (`signoff/pending` lists each sign-off item with its figure and cause):
 
-- Clock slew at TT on run 022 (31 pins, worst 111.97 ps against 60 ps). The worst pin's leaf net, from `clkbuf_1_1__f_u_iterator/packet_clk_clone2`, leaves its BUFx12f at 7.6 ps and reaches the pin at 102.8 ps after 30.9 ps of wire in sign-off's TT parasitics (102.7 ps at SS, where sign-off does not judge clock slew), and the buffer stands about 22 um from its 11 flops (at (49.2, 17.8) um, the flops at x = 70.3 to 73.3 um), on 164 wire segments mostly of M2 and M3. The buffer hangs from the third clone of the iterator's packet clock gate, at (49.0, 10.8) um, whose registers run from x = 42 to 73 um: the gate split grouped registers 30 um apart, and the tree put both leaf buffers beside the gate. No attempt has been made yet.
-- Reset check (`make reset-x`) fails on the RTL and on run 022's netlist (design review U5). The reset mend clears the AXI4 master only after both synchronised resets have been low together for 23 cycles, counted by `overlap_count` in `rtl/acc_reset.sv`; the counter has no reset of its own, so in four-state simulation it stays unknown through a cold reset, and with it `axi_reset`, the master's outputs and the drain that `in_ready` and `cpl_valid` wait for. In silicon the counter powers up to some value and saturates, so the master is cleared in any case, but a chip's X-propagating simulation would see unknown AXI4 outputs after reset. The mend is in the RTL (for example a 23-stage shift register of the both-low term, which a cold reset fills with ones from any state) and needs a new layout.
-- Revision A1 on run 022: not built. `make a1-layout` was stopped by the kernel at 40.5 GB in the router's check after change 2's fourth routing round (run 020's A1 peaked at 7.0 GB); change 1 left 2 marks of the router's checker (M2 spacing and end-of-line spacing on `u_miss/net21173`, `u_miss/_04420_` and a clock leaf net). A1's sign-off, own checks and idle power (a target of both revisions) are therefore not measured on this RTL, and the rows of `signoff/pending` for A1 still give run 020's routing and DRC items (its data slew rows are removed, since A0's data slew now passes). A sign-off run of A0 ran beside it; whether the A1 build fits in the machine's 47 GB when it runs alone is not known.
+- Clock slew at TT on run 022 (31 pins, worst 111.97 ps against 60 ps). The slow leaves hung from two gate clones of the iterator that each clocked two bunches of registers 20 and 24 um apart, with the leaf buffers of the far bunch beside the gate (the worst pin's buffer 22 um from its 11 flops, its wire mostly on M2 and M3). Run 023's tree cuts such groups at gaps over 15 um and moves leaf buffers over 10 um from their registers to them; on its global-routed database the worst register clock pin reads 29.1 ps at SS (global-route parasitics). Sign-off has not judged it, since run 023 is not routed.
+- Reset check on a netlist: `make reset-x-rtl` passes on this RTL (design review U5), but the check on a netlist of it waits for run 023's final database, and run 022's netlist fails it.
+- Revision A1: no final database on this RTL. In run 022's A1 build the router's check, one box over every changed pin, grew to 40.5 GB and the kernel stopped it; it now checks 10 um tiles along the ECO's wires (`6e1de1c`). A trial of `make a1-layout`'s steps on run 022's database then got through change 1 (2 checker marks left after two passes) and change 2's four routing rounds and check (19 violations on 19 nets, 245 s), and stopped in the second pass's scratch router: a via of `u_cache/u_line_table/net22684`, a neighbour released by the check, is too close to `net22685`'s M2 and has no M1 pin to move into (FLW-1049). A1's sign-off, own checks and idle power (a target of both revisions) are not measured on this RTL, and the A1 rows of `signoff/pending` still give run 020's routing and DRC items.
 - Noted and left: `m_axi_rvalid`, `m_axi_bvalid` and `ring_in_valid` pass through a gate or a clock gate's enable before their first flop, as the specification's port section states. A B that comes after its AW handshake but before the burst's last W beat, which AXI4 forbids, is counted (design review U3).
 - With three lanes the 16-entry line table holds about nine valid entries at most, so entries 10 to 15 are never taken (found while analysing the surviving mutants); left as the plan sized it.
 - Data slew was closed on run 022 without the sizing ECO (`ECO_SIZING = 0`); `flow/eco_size.tcl` and `flow/eco_size_route.tcl` stay in the tree unused, and were last run on run 019's database at `02562c3`.
-- Detailed routing takes about 3.5 to 4 hours on eleven threads and 40 GB (run 022: 3 h 38 min), so a full run from the floorplan takes most of a working session, and nothing heavy runs beside its first two passes.
+- Detailed routing takes about 3.5 to 4 hours on eleven threads and 40 GB (run 022: 3 h 38 min), so a run from synthesis to the final database takes more than a working session's landing window; run 023 stops at global routing for that reason. Its estimated insertion is about 340 ps at SS against 350 ps (the latest leaf rose from 364.6 to 379.2 ps at global routing), an estimate from run 022's change between global routing and the final database.
 - `doc/integration.rst`'s budget tables carry run 016's figures.
 
 ## Using the repository
