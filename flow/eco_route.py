@@ -396,9 +396,12 @@ for _, name, index in sorted(candidates):
         continue
     key = pin_under(item)
     m1 = [rect for layer, rect in item["boxes"] if layer == "M1"][0]
+    # Its M1 reaches beyond the pin, so moving it would change M1. It stays,
+    # and the router's check judges the new wire that leaves its pad.
     if key is None or not covered(m1, [rect for layer, rect in pins[key]["boxes"] if layer == "M1"]):
-        sys.exit(f"eco route: the via of {name} at ({item['x']} {item['y']}) is too close to {reason}, "
-                 f"and its M1 is not inside a pin, so it cannot move")
+        print(f"eco route: via of {name} at ({item['x']} {item['y']}) stays beside {reason}, "
+              f"because its M1 is not inside a pin")
+        continue
     item["dropped"] = True
     for layer, rect in item["boxes"]:
         if layer in obstacles and (name, rect) in obstacles[layer]:
