@@ -111,9 +111,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(ACC_FLOW)/before_global_route.tcl
 # (correlation 0.93 against 0.39), and the stage's repair runs again after them.
 export POST_GLOBAL_ROUTE_TCL = $(ACC_FLOW)/clock_rebalance.tcl
 
-# Detailed routing runs on eleven threads, beside one four-thread job. Its memory
-# follows the routed area, not the thread count (runs 007 and 008).
-export DETAILED_ROUTE_THREADS = 11
+# Detailed routing runs on fourteen threads with nothing heavy beside it, so that
+# the stage (3 h 38 min on eleven threads in run 022) fits a working session. Its
+# memory follows the routed area, not the thread count (runs 007 and 008).
+export DETAILED_ROUTE_THREADS = 14
 
 # The router runs its stock count of passes. The post-route antenna loop is
 # skipped, because it runs the router again on the whole block, and antennas are
