@@ -200,5 +200,5 @@ The plan was reviewed before any design work by reviewers who had only the requi
    * - U5
      - The cold reset's overlap counter of T5 had no reset of its own. From an unknown state a cold reset never made it known in four-state simulation, so ``axi_reset``, nine AXI4 master outputs, ``in_ready`` and ``cpl_valid`` stayed unknown after the reset, which a chip's simulation would show. In silicon it powered up to some value and saturated, so the master was cleared.
      - serious
-     - The overlap is a 23-stage history of the both-low term (``overlap_history`` in the reset unit), which a cold reset fills with ones from any state; ``axi_reset`` rises at the same edge as before. The four-state check on the RTL runs with the unit benches. On a netlist it waits for the first layout of this RTL (run 023).
-     - ``make reset-x-rtl`` (passes; failed on the counter), ``resets``
+     - The overlap is a 23-stage history of the both-low term (``overlap_history`` in the reset unit), which a cold reset fills with ones from any state; ``axi_reset`` rises at the same edge as before. The four-state check on the RTL runs with the unit benches, and on run 023's final netlist it passes.
+     - ``make reset-x-rtl`` (passes; failed on the counter), ``make reset-x`` on run 023 (passes), ``resets``

@@ -3,7 +3,7 @@ Integration notes for acc_engine
 
 ``acc_engine`` is delivered as one flat hard block in ASAP7, placed once for each of the NIC's two ports. It is a rectangle of 288.735 x 223.018 um with its signal pins on three edges: ingress and completion on the west, the AXI4 master on the east, and the register ring, clocks, resets and scan on the south. The supply pins are the block's M8 and M9 straps. Inside, seventeen of the twenty SRAM macros form a wall along the north edge and the other three sit in the south-west corner, and the logic fills the band below the wall. What the block does at its ports and registers is specified in *Interface of acc_engine*, and how it is built in *Implementation plan of acc_engine*.
 
-The block is not signed off yet. The closing database is run 019 (the RTL of ``1a8ef6c`` with the flow of ``430a08e``), on which sign-off passes every check but data slew (7 pins at SS within 3 ps of 320 ps); its clock insertion is 335.2 ps and its skew 58.4 ps at SS, its static IR drop 2.49% and its power 166.8 mW on the workload run. Tables below that name run 016 come from an earlier full run and have not been measured again on run 019; their figures can differ by a few percent. Figures that come from the constraints or the specification hold for every run.
+The block is not signed off yet. The closing database is run 023 (the RTL of ``205b211``), on which sign-off passes every check at the targets (setup +16.0 ps at SS, hold +8.8 ps at FF, worst clock slew 25.2 ps); its clock insertion is 331.8 ps and its skew 48.1 ps at SS, its static IR drop 2.55% and its power 167.5 mW on the workload run. Revision A1 has not been rebuilt from it. Tables below that name run 016 come from an earlier full run and have not been measured again on run 023; their figures can differ by a few percent. Figures that come from the constraints or the specification hold for every run.
 
 Outline and views
 -----------------

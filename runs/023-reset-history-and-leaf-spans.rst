@@ -1,7 +1,7 @@
-Run 023: reset history and clock leaf spans, through global routing
-===================================================================
+Run 023: reset history and clock leaf spans
+===========================================
 
-This run lays out the RTL of ``205b211`` from synthesis to the global-routed database, with two changes to the clock tree stage of the same commit. Detailed routing, the ECO and the final database are not run yet: detailed routing takes about 3.5 hours on eleven threads (run 022), which did not fit in the time left before this landing. Synthesis, floorplan and placement ran on eight threads (about one hour), the tree and global routing on eight.
+This run lays out the RTL of ``205b211`` from synthesis to the final database, with two changes to the clock tree stage of the same commit, and takes it through the whole sign-off command. Synthesis, floorplan, placement, the tree and global routing ran on eight threads; detailed routing on fourteen (``8076276``), with the ECO router change of ``0ba48d4`` in the flow. The stages up to global routing were first run at ``2b0c6a7`` and then again from an empty build folder at ``8076276``, and gave the same figures both times (133,203 cells, 1,544,106 um of global route, the same slack).
 
 What changed
 ------------
@@ -78,6 +78,93 @@ To see whether A1 can be built now, ``make a1-layout``'s steps ran by hand on ru
 - Change 1: one AO21 in ``spare_79``, routed in 172 s; the check took 31 s and found 2 violations on 3 nets, and after the second pass 2 remain (the check's limit of two passes).
 - Change 2: four routing rounds as in run 022 (653 s for the third, 466 s for the fourth, peak 6.7 GB); the check then took 245 s and found 19 violations on 19 nets, where run 022's A1 build had been stopped by the kernel at 40.5 GB. The second pass stopped in the scratch router: a via of ``u_cache/u_line_table/net22684``, a neighbour that the check had released, stands too close to ``net22685``'s M2 and has no M1 pin to move into (FLW-1049).
 
-So the memory limit is gone, and A1's change 2 now stops in the second routing pass instead; A1 has no final database on this RTL. It will be built from run 023's final database.
+So the memory limit is gone, and A1's change 2 then stopped in the second routing pass. ``0ba48d4`` leaves such a via in place for the router's check to judge.
 
 .. image:: 023-global-route.png
+
+Detailed routing and final database
+-----------------------------------
+
+Detailed routing took 2 hours 47 minutes on fourteen threads (run 022: 3 hours 38 minutes on eleven), with a peak of 40.9 GB:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20
+
+   * - Pass
+     - Time (min)
+     - Violations after it
+   * - 0
+     - 31.7
+     - 67,809
+   * - 1
+     - 55.8
+     - 12,613
+   * - 2
+     - 41.7
+     - 10,522
+   * - 3
+     - 18.9
+     - 485
+   * - 4 to 7
+     - 14.3
+     - 49, 8, 8, 0
+
+The wire is 1,278,558 um (M2 269,877, M3 418,414, M4 285,641, M5 139,950, M6 137,032, M7 27,641) with 1,764,847 vias.
+
+With the routed wires extracted, the flow's view read setup +16.04 ps and hold +4.34 ps before any swap (run 022: +25.30 and -2.30 ps). No setup swap was needed, the slew pass swapped one driver and left 3 pins over the flow's 304 ps, and the hold passes swapped 138 cells, after which the flow's view read hold +9.21 ps. The final report gives setup +16.04 ps and 35,950 um2 of design area at 58% utilisation. The ECO and the final database took 17 minutes.
+
+.. image:: 023-final.png
+
+Sign-off
+--------
+
+``signoff run signoff/acc_engine.toml --out build/signoff/acc_engine -j 8 --record`` on the final database, at ``8076276`` with its pending rows, took 42 minutes beside our own checks and the A1 build. It gives SIGNOFF FAIL with 27 groups passing. The one failing group is clocks, and only because of the two pending rows of run 022's clock slew, under which nothing fails now::
+
+    FAIL  clocks       16 of 18 items passed, 2074 s
+            fail pending/slew/func/TT: nothing fails under the pending row acc_engine:clocks:slew/func/TT: remove the row
+            fail pending/slew/shift/TT: nothing fails under the pending row acc_engine:clocks:slew/shift/TT: remove the row
+
+The worst clock slew is 25.2 ps (run 022: 111.97 ps), so the gap rule and the leaf moves mended item 6. The two rows are removed at this commit. ``runs/signoff.csv`` holds the run's figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Run 022
+     - Run 023
+   * - Setup at SS, hold at FF (both modes)
+     - +25.3 ps, +9.9 ps
+     - +16.0 ps, +8.8 ps
+   * - Worst clock slew (limit 60 ps)
+     - 111.97 ps, 31 pins over
+     - 25.2 ps
+   * - Data slew, routing, DRC, LVS
+     - pass
+     - pass (electrical 13 of 13, no router violation, DRC 0)
+   * - Static IR drop
+     - 2.51%
+     - 2.55%
+   * - Power on the workload run
+     - 166.6 mW
+     - 167.5 mW (111.6 mW of it the macros)
+   * - Cell area, wire
+     - 19,940 um2, 1,288,939 um
+     - 20,112 um2, 1,278,558 um
+
+Our own checks
+--------------
+
+``make -k own-checks`` on the final database passes (exit 0):
+
+- layout checks: insertion 331.8 ps at SS, 270.1 at TT and 242.1 at FF against 350 ps; skew 48.1, 41.5 and 43.3 ps against 80 ps; SLVT 19.0%; 94.9% of flops behind clock gates; spares 2.37% of the other cells, farthest cell 16.2 um; least macro clock lead 28.8, 16.4 and 9.8 ps. The insertion estimate from global routing (about 340 ps) was 8 ps high.
+- scan shift: 17 chains, 18,716 flops, SCAN PASS.
+- four-state reset check on the RTL and on the final netlist: RESET PASS (run 022's netlist failed it).
+- idle power: 8.0 mW of standard cells in the idle window against 55.9 mW at full load, 14.3% against 15%.
+- the ECO check refuses a change of drive strength, as it should.
+
+Revision A1
+-----------
+
+``make a1-layout`` started from the final database beside the sign-off run. Change 1 (one AO21 in ``spare_13``) took three routing rounds, and the router's check then found 9 violations in 3 boxes on 12 nets; after the second pass 9 violations on 12 nets remained (FLW-1055), where the trial on run 022 left 2. Change 2 was in its first routing round (26 nets, 1,135 s, 7.5 GB peak) when this record was written, so A1 has no final database, sign-off or own checks yet.

@@ -224,11 +224,11 @@ One row for each run that decided something. Timing is at the slow corner (SS, 0
      - 67,963 after the first pass, 0 after the ninth; sign-off: routing, DRC and LVS pass
      - 19,940 um2 of cells, 57.5% utilisation; insertion 325.9 ps, skew 54.6 ps at SS; static IR drop 2.51%; idle power 13.6%; data slew passes (304.3 ps); clock slew at TT over on 31 pins (111.97 ps)
    * - 023
-     - the RTL of ``205b211`` (reset overlap as a 23-stage history) from synthesis through global routing, with gate groups cut at gaps over 15 um and leaf buffers moved to their registers; detailed routing not run yet
+     - the RTL of ``205b211`` (reset overlap as a 23-stage history) with gate groups cut at gaps over 15 um and leaf buffers moved to their registers, to the final database (detailed routing eight passes, 2 h 47 min on fourteen threads), swap ECO, final; the whole sign-off command (27 groups pass; clocks fails only on the two pending rows of run 022's clock slew, removed) and our own checks (all pass); A1 build not finished
      - 3
-     - +0.0349 at global routing (flow view)
-     - 
-     - +0.0064 at global routing (flow view)
+     - +0.0160 at SS (sign-off, both modes); +0.0349 at global routing (flow view)
      - 0
-     - not routed
-     - 133,203 cells synthesised; leaf means 357.3 to 379.2 ps after the re-balance; worst register clock slew 29.1 ps at the slow corner with global-route parasitics (run 022's database: 123.5 ps)
+     - +0.0088 at FF (sign-off)
+     - 0
+     - 67,809 after the first pass, 0 after the eighth; sign-off: routing, DRC and LVS pass
+     - 133,203 cells synthesised, 20,112 um2 of cells, 57.8% utilisation; insertion 331.8 ps, skew 48.1 ps at SS; clock slew 25.2 ps; static IR drop 2.55%; idle power 14.3%

@@ -33,20 +33,20 @@ acc_engine,bench_strided_fp64_bytes,4096
 acc_engine,bench_strided_fp64_cycles,256
 acc_engine,bench_workload_from_ns,15567
 acc_engine,bench_workload_to_ns,22999
-acc_engine,cell_area_um2,19939.8
+acc_engine,cell_area_um2,20111.7
 acc_engine,core_area_um2,62249.5
 acc_engine,die_area_um2,64393.1
 acc_engine,excepted_endpoints,352
 acc_engine,exceptions,8
 acc_engine,hit_bytes_per_lane_cycle,8
-acc_engine,hold_slack_ns,0.009878
+acc_engine,hold_slack_ns,0.008813
 acc_engine,max_delays_ns,1.142
 acc_engine,period_ns,1.142
-acc_engine,power_mw,166.628
-acc_engine,setup_slack_ns,0.025305
-acc_engine,synth_cells,132582
-acc_engine,timed_endpoints,80082
-acc_engine,wire_length_um,1.28894e+06
+acc_engine,power_mw,167.478
+acc_engine,setup_slack_ns,0.016041
+acc_engine,synth_cells,133183
+acc_engine,timed_endpoints,80212
+acc_engine,wire_length_um,1.27856e+06
 acc_engine_a1,bench_cold_bytes,1536
 acc_engine_a1,bench_cold_cycles,1792
 acc_engine_a1,bench_cold_read_delay_cycles,60
