@@ -125,7 +125,7 @@ Sign-off
             fail pending/slew/func/TT: nothing fails under the pending row acc_engine:clocks:slew/func/TT: remove the row
             fail pending/slew/shift/TT: nothing fails under the pending row acc_engine:clocks:slew/shift/TT: remove the row
 
-The worst clock slew is 25.2 ps (run 022: 111.97 ps), so the gap rule and the leaf moves mended item 6. The two rows are removed at this commit. ``runs/signoff.csv`` holds the run's figures.
+The worst clock slew is 25.2 ps (run 022: 111.97 ps), so the gap rule and the leaf moves mended item 6. The two rows are removed at this commit, and ``signoff run signoff/acc_engine.toml --only clocks --out build/signoff/clocks -j 8`` on the same database then gives ``PASS  clocks  16 of 16 items passed`` (30 minutes). ``runs/signoff.csv`` holds the whole run's figures.
 
 .. list-table::
    :header-rows: 1
@@ -167,4 +167,10 @@ Our own checks
 Revision A1
 -----------
 
-``make a1-layout`` started from the final database beside the sign-off run. Change 1 (one AO21 in ``spare_13``) took three routing rounds, and the router's check then found 9 violations in 3 boxes on 12 nets; after the second pass 9 violations on 12 nets remained (FLW-1055), where the trial on run 022 left 2. Change 2 was in its first routing round (26 nets, 1,135 s, 7.5 GB peak) when this record was written, so A1 has no final database, sign-off or own checks yet.
+``make a1-layout`` started from the final database beside the sign-off run. Change 1 (one AO21 in ``spare_13``) took three routing rounds, and the router's check then found 9 violations in 3 boxes on 12 nets; after the second pass 9 violations on 12 nets remained (FLW-1055), where the trial on run 022 left 2. Change 2 took two routing rounds (1,135 s and 700 s, 8.0 GB peak), and the tiled check found 15 violations in 27 boxes on 22 nets. The second pass then stopped the build::
+
+    [ERROR DRT-0074] No access point for PIN/eco_kept_5.
+    eco route: unrouted nets: eco_a1_flag_hold u_cache/u_line_table/_07107_
+    [ERROR FLW-1049] eco route failed
+
+The pin is kept metal of a released net offered to the router as a pin, and the router found no way onto it. A1 has no final database, sign-off or own checks on this RTL.

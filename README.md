@@ -2,7 +2,7 @@
 
 `acc_engine` is the typed accumulate-on-unpack engine of a 200 Gb/s NIC port. It takes 256-bit payload beats from the wire, walks a two-level strided descriptor to turn every element into a host address, and applies sum, min, max or replace on FP64, FP32, INT64 and INT32 into a 32 KiB two-way write-back cache, which fills and evicts over a 256-bit AXI4 master. Completions leave on a 64-bit port, and descriptors, checkpoints and status are reached over a register ring on its own 125 MHz clock. The block is implemented flat in ASAP7 at 875 MHz with OpenROAD-flow-scripts: 20 SRAM macros, three lanes (24 bytes per cycle) and 133,203 synthesised cells (run 023).
 
-Status: not signed off. Revision A0 of this RTL is laid out to the final database in run 023 (`runs/023-reset-history-and-leaf-spans.rst`), and the whole sign-off command on it passes every check at the targets but gave SIGNOFF FAIL on one group, clocks, only because the two pending rows of run 022's clock slew were still listed and nothing failed under them (worst clock slew 25.2 ps against 60 ps). Those rows are removed at this commit, and `signoff run --only clocks` with the rows as they stand here was not finished at this landing. Our own checks pass on run 023, the four-state reset check on the netlist included. Revision A1 has no final database on this RTL: its build from run 023's database was still running at this landing (change 1 left 9 violations on 12 nets in the router's check), so A1's sign-off, own checks and idle power are not measured. The last finished A1 is run 020, of the RTL before the mends. No release has been made.
+Status: not signed off. Revision A0 of this RTL is laid out to the final database in run 023 (`runs/023-reset-history-and-leaf-spans.rst`), and the whole sign-off command on it passes every check at the targets but gave SIGNOFF FAIL on one group, clocks, only because the two pending rows of run 022's clock slew were still listed and nothing failed under them (worst clock slew 25.2 ps against 60 ps). With those rows removed at this commit, `signoff run signoff/acc_engine.toml --only clocks` on the same database passes (16 of 16 items), so every group of A0 has passed on run 023, though no single whole run with these rows has given SIGNOFF PASS yet. Our own checks pass on run 023, the four-state reset check on the netlist included. Revision A1 has no final database on this RTL: its build from run 023's database left 9 violations on 12 nets in the router's check on change 1 and then stopped in change 2's second pass: the router found no access point for a pin made of kept metal (DRT-0074 on eco_kept_5) and left eco_a1_flag_hold and u_cache/u_line_table/_07107_ unrouted (FLW-1049), so A1's sign-off, own checks and idle power are not measured. The last finished A1 is run 020, of the RTL before the mends. No release has been made.
 
 ![Final database, run 023](runs/023-final.png)
 
@@ -18,7 +18,7 @@ A0's figures come from run 023 (`runs/023-reset-history-and-leaf-spans.rst`): th
 | Hold at FF | 8 ps uncertainty | +8.8 ps, passes (both modes) | sign-off `slack` |
 | Clock insertion, root gates included | 350 ps | 331.8 ps at SS, 270.1 at TT, 242.1 at FF, passes | `make layout-checks` |
 | Core skew | 80 ps | 48.1 ps at SS, 41.5 at TT, 43.3 at FF, passes | `make layout-checks` |
-| Clock slew | 60 ps (sign-off's limit) | 25.2 ps worst, passes (run 022: 31 pins over, worst 111.97 ps); the whole run failed the clocks group only on the two stale pending rows removed at this commit | sign-off `clocks` |
+| Clock slew | 60 ps (sign-off's limit) | 25.2 ps worst, passes (run 022: 31 pins over, worst 111.97 ps); the whole run failed the clocks group only on the two stale pending rows, and with them removed `--only clocks` passes | sign-off `clocks` |
 | Data slew | 320 ps | passes (13 of 13 electrical items); the flow's ECO left 3 pins over its own 304 ps margin | sign-off `electrical` |
 | Hit throughput | 8 bytes per lane and cycle, 3 or 4 lanes | 8.000 (65,280 bytes in 2,720 cycles, 3 lanes); split FP32 words 7,168 bytes in 299 cycles | sign-off goal, bench figures |
 | Cells | 50,000 planned, 150,000 at most synthesised | 133,203 synthesised | sign-off `size` |
@@ -63,8 +63,8 @@ Closed: the specification (`doc/interface.rst`) with revision A1, the plan with 
 
 Open (`signoff/pending` lists each sign-off item with its figure and cause):
 
-- The whole sign-off on run 023 gave SIGNOFF FAIL only on the two clock slew rows of run 022 that no longer fail; they are removed at this commit, and a sign-off run with the rows as they now stand has not finished, so A0 has no SIGNOFF PASS on record yet.
-- Revision A1: no final database on this RTL. Its build from run 023's final database (`make a1-layout`) was running at this landing: change 1 took three routing rounds and left 9 violations on 12 nets in the router's check after two passes (FLW-1055), and change 2 was in its first routing round. The ECO router now leaves a kept pin via that cannot move for the check to judge (`0ba48d4`), where the trial on run 022 stopped (FLW-1049). A1's sign-off, own checks and idle power (a target of both revisions) are not measured on this RTL, and the A1 rows of `signoff/pending` still give run 020's routing and DRC items.
+- The whole sign-off on run 023 gave SIGNOFF FAIL only on the two clock slew rows of run 022 that no longer fail; they are removed at this commit, and `--only clocks` then passes (16 of 16), but no whole run with the rows as they now stand has been made, so A0 has no SIGNOFF PASS on record yet.
+- Revision A1: no final database on this RTL. Its build from run 023's final database (`make a1-layout`) failed: change 1 took three routing rounds and left 9 violations on 12 nets in the router's check after two passes (FLW-1055); change 2 took two rounds (8.0 GB peak), its check found 15 violations on 22 nets, and the second pass the router found no access point for a pin made of kept metal (DRT-0074 on eco_kept_5) and left eco_a1_flag_hold and u_cache/u_line_table/_07107_ unrouted (FLW-1049). The ECO router now leaves a kept pin via that cannot move for the check to judge (`0ba48d4`), where the trial on run 022 stopped (FLW-1049). A1's sign-off, own checks and idle power (a target of both revisions) are not measured on this RTL, and the A1 rows of `signoff/pending` still give run 020's routing and DRC items.
 - Noted and left: `m_axi_rvalid`, `m_axi_bvalid` and `ring_in_valid` pass through a gate or a clock gate's enable before their first flop, as the specification's port section states. A B that comes after its AW handshake but before the burst's last W beat, which AXI4 forbids, is counted (design review U3).
 - With three lanes the 16-entry line table holds about nine valid entries at most, so entries 10 to 15 are never taken (found while analysing the surviving mutants); left as the plan sized it.
 - Data slew was closed on runs 022 and 023 without the sizing ECO (`ECO_SIZING = 0`); `flow/eco_size.tcl` and `flow/eco_size_route.tcl` stay in the tree unused, and were last run on run 019's database at `02562c3`.
