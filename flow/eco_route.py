@@ -140,6 +140,29 @@ def lowest(item):
     return min(level(layer) for layer, _ in item["boxes"])
 
 
+# Removes, over and over, each shape above M1 that leads nowhere: one that
+# touches at most one other shape and lies on none of the net's own pins.
+def prune(items, own):
+    remaining = list(items)
+    pruned = True
+    while pruned:
+        pruned = False
+        for item in list(remaining):
+            if lowest(item) <= level("M1") or any(on_pin(item, pin) for pin in own):
+                continue
+            # A patch is the minimum area of the via under it, so it goes
+            # only with that via, and it is no branch of its own
+            if item["kind"] == "patch":
+                dead = not any(other is not item and joined(item, other) for other in remaining)
+            else:
+                dead = sum(1 for other in remaining
+                           if other is not item and other["kind"] != "patch" and joined(item, other)) <= 1
+            if dead:
+                remaining.remove(item)
+                pruned = True
+    return remaining
+
+
 # What each changed net keeps. A net that only gained pins keeps its whole
 # wire. A net that lost pins gives the V1 via on each lost pin to the pin's new
 # net, loses the metal that touches those vias and pins, and then every stub
@@ -175,22 +198,7 @@ for name in sorted(changed):
             remaining.append(item)
     remaining = [item for item in remaining if lowest(item) <= level("M1") or not (
         name in released or any(joined(item, pad) for pad in moved) or any(on_pin(item, pin) for pin in lost))]
-    pruned = True
-    while pruned:
-        pruned = False
-        for item in list(remaining):
-            if lowest(item) <= level("M1") or any(on_pin(item, pin) for pin in own):
-                continue
-            # A patch is the minimum area of the via under it, so it goes
-            # only with that via, and it is no branch of its own
-            if item["kind"] == "patch":
-                dead = not any(other is not item and joined(item, other) for other in remaining)
-            else:
-                dead = sum(1 for other in remaining
-                           if other is not item and other["kind"] != "patch" and joined(item, other)) <= 1
-            if dead:
-                remaining.remove(item)
-                pruned = True
+    remaining = prune(remaining, own)
     kept[name].extend(remaining)
     print(f"eco route: {name} keeps {len(remaining)} of {len(items)} shapes and gives {len(moved)} pin vias away")
 
@@ -408,8 +416,26 @@ for _, name, index in sorted(candidates):
             obstacles[layer].remove((name, rect))
     replaced.append((name, key, item))
     print(f"eco route: via of {name} on {key[0]}/{key[1]} at ({item['x']} {item['y']}) gives way to {reason}")
-for name in changed:
-    kept[name] = [item for item in kept[name] if not item.get("dropped")]
+# A rebuilt net whose own pin via gave way keeps the wire that led to it (in a
+# second pass, the whole route of the pass before), which then ends in the open
+# and is offered to the router as a pin. In run 023's A1 the router found no
+# access point on such a pin (DRT-0074) and left the two nets whose vias had
+# given way unrouted. That wire is cut back to where it branches or meets
+# another of the net's pins, and the router joins the new via from there.
+for name in sorted(changed):
+    left = [item for item in kept[name] if not item.get("dropped")]
+    if len(left) < len(kept[name]) and name in rebuilt:
+        own = [pin for pin in pins.values() if pin["net"] == name]
+        stays = {id(item) for item in prune(left, own)}
+        for item in left:
+            if id(item) in stays:
+                continue
+            for layer, rect in item["boxes"]:
+                if layer in obstacles and (name, rect) in obstacles[layer]:
+                    obstacles[layer].remove((name, rect))
+        print(f"eco route: {name} loses {len(left) - len(stays)} shapes that led to a via that gave way")
+        left = [item for item in left if id(item) in stays]
+    kept[name] = left
 
 pin_via = layers.findVia("VIA12")
 m2_tracks = sorted(block.findTrackGrid(layers.findLayer("M2")).getGridY())
@@ -717,8 +743,19 @@ for name in sorted(changed):
         opcode = decoder.next()
     out.write("END\n")
 out.close()
+# A rebuilt net that the router left without a wire goes back to the ECO
+# session as a released net, which keeps only its pin vias in the next round.
+# One released already, or one that keeps its whole wire (the flag's reset net
+# spans the die, far beyond the window), stops the build.
 if unrouted:
-    sys.exit(f"eco route: unrouted nets: {' '.join(unrouted)}")
+    print(f"eco route: unrouted nets: {' '.join(unrouted)}")
+    if any(name in released or name not in rebuilt for name in unrouted):
+        sys.exit("eco route: an unrouted net was released already or keeps its whole wire")
+    with open(os.environ["ECO_WIRES"] + ".release", "w") as out:
+        out.write("\n".join(sorted(unrouted)) + "\n")
+    with open(os.environ["ECO_WIRES"] + ".give_way", "w") as out:
+        out.write("")
+    sys.exit(3)
 created_text = "\n".join(f"{name} {key[0]} {key[1]} {item['x']} {item['y']}" for name, key, item in created)
 open(os.environ["ECO_WIRES"] + ".vias", "w").write(created_text + "\n" if created_text else "")
 print(f"eco route: wires of {len(changed)} nets written, {len(created)} new pin vias, "
