@@ -50,9 +50,9 @@ The last A1 measured is run 020, built from run 019's final database with `make 
 | ECO routing | clean | 4 marks left by the router's checker around change 2's nets (2 corner spacing, 1 end-of-line keep-out, 1 minimum area on a spare tie net), against 16 on run 018's database; change 1 clean | flow, FLW-1055 |
 | Routing, DRC, LVS | clean | open: sign-off's routing check finds 2 marks (M3 corner spacing between `lane_overflow[2]` and `u_iterator/u_word_queue/net19457` at (38.727, 99.835) um, M3 minimum area on a kept piece of `spare_28_tie`), DRC one (M3.S.6 at the first); LVS passes | sign-off |
 | Setup, hold on A1 | as A0 | setup +23.6 ps at SS, hold +8.7 ps at FF, both modes, pass | sign-off `slack` |
-| Data slew | 320 ps | passes (13 of 13 electrical items); the flow's ECO left 3 pins over its own 304 ps margin | sign-off `electrical` |
+| Data slew | 320 ps | over on A0's 7 pins at SS (322.9 ps) and 3 at FF (321.6 ps), no new one | sign-off `electrical` |
 | IR drop, power | 3%, estimate | 2.49% on VSS; 166.8 mW on A1's workload run | sign-off `ir`, `power` |
-| Idle standard-cell power | 15% of full load at most | 14.3% (8.0 mW against 55.9 mW at TT), passes | `make idle-power` |
+| Idle standard-cell power | 15% of full load at most | not measured on run 020 | `make idle-power` on A1 |
 | Clock, spares, scan, reset on A1 | as A0 | insertion 335.2 ps and skew 56.6 ps at SS; spares 2.39%; the shift passes on all 17 chains, the flag included; reset check on A1's netlist passes | `make a1-own-checks` |
 
 That table is of the RTL before the four mends and of run 019's layout, and says nothing of A1 on this RTL.
