@@ -197,6 +197,13 @@ proc eco_route_pass {work_dir} {
     set ::env(ECO_WINDOW) 15
   }
   file delete -force $work_dir/eco_give_way.txt $work_dir/eco_released.txt
+  if {[info exists ::eco_release_next] && [llength $::eco_release_next]} {
+    set file [open $work_dir/eco_released.txt w]
+    puts $file [join $::eco_release_next \n]
+    close $file
+    utl::info FLW 1057 "eco route: released from the last pass: [llength $::eco_release_next] nets"
+    set ::eco_release_next {}
+  }
   write_def $work_dir/eco_patched.def
 
   # A held net that blocks a pin is released and routed in the next round
@@ -276,9 +283,31 @@ proc eco_route_changed {work_dir} {
     if {$pass == $passes} {
       break
     }
+    # A net only marked rebuilt keeps the wire of the pass before, the
+    # violation with it (change 1 of run 023's A1 kept all 9), so each is
+    # released to keep only its pin vias. A net whose cells span more than
+    # 60 um (the flag's reset and overflow nets) keeps its wire, since the
+    # router's window follows its pins.
     set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set ::eco_release_next {}
     foreach name $nets {
-      eco_mark_rebuilt [$block findNet $name]
+      set net [$block findNet $name]
+      eco_mark_rebuilt $net
+      set x_min {}
+      foreach iterm [$net getITerms] {
+        set box [[$iterm getInst] getBBox]
+        if {$x_min eq ""} {
+          lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x_min y_min x_max y_max
+        }
+        set x_min [expr {min($x_min, [$box xMin])}]
+        set y_min [expr {min($y_min, [$box yMin])}]
+        set x_max [expr {max($x_max, [$box xMax])}]
+        set y_max [expr {max($y_max, [$box yMax])}]
+      }
+      if {$x_min ne "" && $x_max - $x_min <= 60 * $dbu && $y_max - $y_min <= 60 * $dbu} {
+        lappend ::eco_release_next $name
+      }
     }
     utl::warn FLW 1054 "eco check pass $pass: [llength $nets] nets routed again: [lrange $nets 0 19]"
   }
