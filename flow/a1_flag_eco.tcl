@@ -101,11 +101,15 @@ if {[clock_port $flag 0] ne "core_clk"} {
 }
 utl::info FLW 1028 "eco: flag [$flag getName] on clock leaf [[[$flag findITerm CLK] getNet] getName]"
 
-# Scan: the flag goes between the two flops of one chain nearest to it. The
-# flag's QN inverts the chain from there on, which the shift test reads from
-# the netlist.
+# Scan: the flag goes between two flops of one chain, after a flop of its own
+# clock leaf, so that the hold check at its scan input rests on no skew
+# between leaves; of those pairs, the one nearest to it. The flag's QN
+# inverts the chain from there on, which the shift test reads from the
+# netlist. With no such pair, the nearest pair on any core_clk leaf.
+set flag_leaf [[$flag findITerm CLK] getNet]
 lassign [eco_centre [list $flag]] flag_x flag_y
 set best_distance inf
+set best_any inf
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
     continue
@@ -126,11 +130,28 @@ foreach inst [$block getInsts] {
   lassign [eco_centre [list $previous]] previous_x previous_y
   lassign [eco_centre [list $inst]] next_x next_y
   set distance [expr {hypot($previous_x - $flag_x, $previous_y - $flag_y) + hypot($next_x - $flag_x, $next_y - $flag_y)}]
-  if {$distance < $best_distance && [clock_port $inst 1] eq "core_clk" && [clock_port $previous 1] eq "core_clk"} {
+  if {$distance >= $best_any && $distance >= $best_distance} {
+    continue
+  }
+  if {[clock_port $inst 1] ne "core_clk" || [clock_port $previous 1] ne "core_clk"} {
+    continue
+  }
+  if {$distance < $best_any} {
+    set best_any $distance
+    set any_previous $previous
+    set any_next $inst
+  }
+  if {$distance < $best_distance && [[$previous findITerm CLK] getNet] eq $flag_leaf} {
     set best_distance $distance
     set chain_previous $previous
     set chain_next $inst
   }
+}
+if {$best_distance == inf} {
+  utl::warn FLW 1029 "eco: no chain flop on the flag's clock leaf, so the flag joins the nearest pair"
+  set best_distance $best_any
+  set chain_previous $any_previous
+  set chain_next $any_next
 }
 utl::info FLW 1022 [format "eco: flag joins the chain between %s and %s, %.1f um of detour" \
   [$chain_previous getName] [$chain_next getName] [expr {$best_distance / [$block getDbUnitsPerMicron]}]]
@@ -179,6 +200,34 @@ if {$read_leg} {
   set response_low [gate $read_group NOR2x1 response_low [dict create A $response_input B $flag_read]]
   set response_next [gate $read_group INVx2 response [dict create A $response_low]]
   eco_move_pin [$response findITerm D] $response_next
+}
+
+# An event net driven by an x1 cell over more than 80 um (Manhattan, from the
+# driver to its farthest load) was at the slew limit before the flag's load
+# came; a spare buffer near the driver then drives the net
+set dbu [$block getDbUnitsPerMicron]
+for {set lane 0} {$lane < 3} {incr lane} {
+  set net [lindex $events $lane]
+  set driver {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq "" || ![string match *x1_* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  lassign [eco_centre [list [$driver getInst]]] driver_x driver_y
+  set reach 0
+  foreach iterm [$net getITerms] {
+    lassign [eco_centre [list [$iterm getInst]]] x y
+    set reach [expr {max($reach, abs($x - $driver_x) + abs($y - $driver_y))}]
+  }
+  if {$reach > 80 * $dbu} {
+    set repeater [eco_repeat $net BUFx4_ASAP7_75t_R eco_a1_flag_event_${lane}_source]
+    utl::info FLW 1030 [format "eco: %s reaches %.1f um from its x1 driver %s, so %s drives it" \
+      [$net getName] [expr {$reach / $dbu}] [[$driver getInst] getName] [$repeater getName]]
+  }
 }
 
 set gates [expr {[llength $::eco_used_spares] - 1}]

@@ -246,7 +246,7 @@ for pin in pins.values():
         for x in range(rect[0] // bin_size - 1, rect[2] // bin_size + 2):
             for y in range(rect[1] // bin_size - 1, rect[3] // bin_size + 2):
                 bins.add((x, y))
-obstacles = {"V1": [], "M2": []}
+obstacles = {"V1": [], "M2": [], "M3": []}
 
 
 def note_obstacle(owner, layer, rect):
@@ -348,14 +348,21 @@ if tiles:
 # 12.5 nm to the side) and corner spacing (20 nm) for shapes on a corner.
 # A kept via has stood beside the held shapes since A0, so against those only
 # the rules that its pad's new line ends bring are checked (changed_only).
-def blocking(owner, layer, rect, changed_only=False):
+# On a vertical layer (M3) the same rules hold with x and y swapped. Shapes
+# that are not in the obstacle lists yet (the router's new wires) come as extra.
+def blocking(owner, layer, rect, changed_only=False, extra=()):
     if layer == "V1":
         end_to_end, side, ahead, beside, corner = 18, 18, 0, 0, 18
     else:
         end_to_end, side, ahead, beside, corner = 31, 18, 25, 13, 20
-    for other, obstacle in obstacles[layer]:
+    flip = layers.findLayer(layer).getDirection() == "VERTICAL"
+    if flip:
+        rect = (rect[1], rect[0], rect[3], rect[2])
+    for other, obstacle in list(obstacles[layer]) + list(extra):
         if other == owner:
             continue
+        if flip:
+            obstacle = (obstacle[1], obstacle[0], obstacle[3], obstacle[2])
         gap_x = max(obstacle[0] - rect[2], rect[0] - obstacle[2])
         gap_y = max(obstacle[1] - rect[3], rect[1] - obstacle[3])
         if gap_y < 0 and gap_x < end_to_end:
@@ -674,6 +681,114 @@ for name in sorted(changed) if tiles else []:
             print(f"eco route: {name} leaves the window with {item['kind']} {item['boxes']}")
 if escaped:
     sys.exit(f"eco route: wires outside the window: {' '.join(sorted(escaped))}")
+
+# Minimum area of kept metal. A kept pad on M2 or M3 that the router reaches
+# from the layer above, or only with a via pad of its own, is smaller than the
+# layer's minimum area (a VIA12 pad is 28 x 18 nm, 504 of 666 nm2), and the
+# router, which holds it as a pin, adds nothing to it. A released net keeps no
+# patch of A0 on its pin vias. Each such piece is lengthened along its track
+# to the minimum area, on the side where the spacing rules to the shapes
+# around it allow; a piece with no room stays for the router's check and
+# sign-off to judge.
+def union_area(rects):
+    xs = sorted({value for rect in rects for value in (rect[0], rect[2])})
+    ys = sorted({value for rect in rects for value in (rect[1], rect[3])})
+    area = 0
+    for left, right in zip(xs, xs[1:]):
+        for bottom, top in zip(ys, ys[1:]):
+            if any(rect[0] <= left and rect[2] >= right and rect[1] <= bottom and rect[3] >= top for rect in rects):
+                area += (right - left) * (top - bottom)
+    return area
+
+
+def abutting(first, second):
+    # Shapes of one polygon: they overlap, or share an edge of some length
+    return (first[0] <= second[2] and second[0] <= first[2] and first[1] <= second[3] and second[1] <= first[3]
+            and (min(first[2], second[2]) > max(first[0], second[0]) or min(first[3], second[3]) > max(first[1], second[1])))
+
+
+def in_bins(rect):
+    return all((x, y) in bins for x in range(rect[0] // bin_size, rect[2] // bin_size + 1)
+               for y in range(rect[1] // bin_size, rect[3] // bin_size + 1))
+
+
+new_wires = {}
+for name in sorted(changed):
+    wire = block.findNet(name).getWire()
+    new_wires[name] = wire_items(wire) if wire is not None else []
+filled = 0
+unfilled = 0
+for name in sorted(changed):
+    for layer_name in ("M2", "M3"):
+        layer = layers.findLayer(layer_name)
+        area_min = round(layer.getArea() * dbu * dbu)
+        width = layer.getWidth()
+        vertical = layer.getDirection() == "VERTICAL"
+        kept_rects = [rect for item in kept[name] for other, rect in item["boxes"] if other == layer_name]
+        if not kept_rects:
+            continue
+        # The net's own cell pins on the layer count towards the area
+        rects = kept_rects + [rect for item in new_wires[name] for other, rect in item["boxes"] if other == layer_name] \
+            + [rect for pin in pins.values() if pin["net"] == name for other, rect in pin["boxes"] if other == layer_name]
+        parent = list(range(len(rects)))
+
+        def find(node):
+            while parent[node] != node:
+                parent[node] = parent[parent[node]]
+                node = parent[node]
+            return node
+
+        for first in range(len(rects)):
+            for second in range(first + 1, len(rects)):
+                if abutting(rects[first], rects[second]):
+                    parent[find(first)] = find(second)
+        groups = {}
+        for node in range(len(rects)):
+            groups.setdefault(find(node), []).append(node)
+        extra = [(other, rect) for other, items in new_wires.items() if other != name
+                 for item in items for shape_layer, rect in item["boxes"] if shape_layer == layer_name]
+        for nodes in groups.values():
+            if not any(node < len(kept_rects) for node in nodes):
+                continue
+            group = [rects[node] for node in nodes]
+            if max((rect[2] - rect[0]) * (rect[3] - rect[1]) for rect in group) >= area_min:
+                continue
+            area = union_area(group)
+            if area >= area_min:
+                continue
+            # The kept piece on a track: its side across the track is the layer's width
+            bases = [rects[node] for node in nodes if node < len(kept_rects)
+                     and (rects[node][2] - rects[node][0] if vertical else rects[node][3] - rects[node][1]) == width]
+            where = f"{name} on {layer_name} at ({group[0][0]} {group[0][1]})"
+            if not bases or not all(in_bins(rect) for rect in group):
+                print(f"eco route: {where}: {area} of {area_min} nm2, no kept piece on a track near a pin, left as it is")
+                unfilled += 1
+                continue
+            base = max(bases, key=lambda rect: (rect[2] - rect[0]) * (rect[3] - rect[1]))
+            patch = None
+            shortest = -(-(area_min - area) // width)
+            for length in range(shortest, shortest + 60, 4):
+                for before in (length // 2, 0, length):
+                    after = length - before
+                    if vertical:
+                        rect = (base[0], base[1] - before, base[2], base[3] + after)
+                    else:
+                        rect = (base[0] - before, base[1], base[2] + after, base[3])
+                    if union_area(group + [rect]) < area_min or blocking(name, layer_name, rect, extra=extra):
+                        continue
+                    patch = rect
+                    break
+                if patch:
+                    break
+            if patch is None:
+                print(f"eco route: {where}: {area} of {area_min} nm2, no room to lengthen it, left as it is")
+                unfilled += 1
+                continue
+            kept[name].append({"kind": "segment", "boxes": [(layer_name, patch)]})
+            note_obstacle(name, layer_name, patch)
+            filled += 1
+            print(f"eco route: {where}: {area} of {area_min} nm2, lengthened to {' '.join(str(value) for value in patch)}")
+print(f"eco route: kept pieces under the minimum area: {filled} lengthened, {unfilled} left as they are")
 
 # Each net's wire for the ECO session: whether its old wire stays, the kept
 # shapes that it must encode again, then the router's opcodes. Pins of this

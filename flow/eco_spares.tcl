@@ -112,10 +112,16 @@ proc eco_take_spare {group master} {
 
 # Takes a free spare of the master from the group, wires its inputs to the
 # nets given (pin name to net) and its output to a new net, and returns that net.
-# The group's tie net and its cells carry dont_touch, which blocks every
-# connection change, so it is lifted around the change and put back on the tie net.
 proc eco_gate {group master output_name inputs} {
-  set block [ord::get_db_block]
+  set output [odb::dbNet_create [ord::get_db_block] $output_name]
+  eco_gate_onto $group $master $output $inputs
+  return $output
+}
+
+# As eco_gate, with the output on a net that exists. The group's tie net and
+# its cells carry dont_touch, which blocks every connection change, so it is
+# lifted around the change and put back on the tie net.
+proc eco_gate_onto {group master output inputs} {
   set spare [eco_take_spare $group $master]
   $spare setDoNotTouch 0
   foreach iterm [$spare getITerms] {
@@ -140,15 +146,34 @@ proc eco_gate {group master output_name inputs} {
   }
   $tie setDoNotTouch 1
 
-  set output [odb::dbNet_create $block $output_name]
   foreach iterm [$spare getITerms] {
     if {[$iterm isOutputSignal]} {
       $iterm connect $output
     }
   }
   eco_mark_changed $output
-  puts "eco: [$spare getName] ($master) drives $output_name from [dict values [dict map {pin net} $inputs {$net getName}]]"
-  return $output
+  puts "eco: [$spare getName] ($master) drives [$output getName] from [dict values [dict map {pin net} $inputs {$net getName}]]"
+  return $spare
+}
+
+# A spare buffer of the nearest group to a net's driver takes over the net: the
+# driver moves to a new net of the name given, which the buffer reads. The net
+# keeps its wire to the loads, and only the stretch at the driver is routed again.
+proc eco_repeat {net master source_name} {
+  set driver {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq ""} {
+    utl::error FLW 1058 "[$net getName] has no driving cell pin"
+  }
+  lassign [eco_centre [list [$driver getInst]]] x y
+  set group [eco_nearest_group $x $y [list $master 1]]
+  set source [odb::dbNet_create [ord::get_db_block] $source_name]
+  eco_move_pin $driver $source
+  return [eco_gate_onto $group $master $net [dict create A $source]]
 }
 
 # Moves one pin to another net. A spare's tie net and the spare carry
@@ -264,16 +289,17 @@ proc eco_route_pass {work_dir} {
   utl::error FLW 1042 "eco route: violations left after four rounds"
 }
 
-# The scratch router reports its own wires clean, but on run 017's database the
-# database that took them back broke corner spacing between new wires and held
-# neighbours, minimum area on kept pads and a cut on a spare tie net (sign-off's
-# routing check). So after each pass the router's checker runs over the changed
-# nets' surroundings here, where every net is an ordinary net again, and the nets
-# in the violations that involve a changed net are routed again from their pin
-# vias in the next pass, up to ECO_CHECK_PASSES passes in all (2 unless set).
-# What the last pass leaves is reported and stays for sign-off to judge.
+# The scratch router holds every other net as special wiring and its kept
+# metal as pins, so it misses rules that sign-off's routing check applies
+# between those: corner spacing to held neighbours, minimum area on kept
+# pieces, cuts on spare tie nets. So after each pass the router's checker runs
+# over the changed nets' surroundings here, where every net is an ordinary net
+# again, and the nets in the violations that involve a changed net are routed
+# again in the next pass, up to ECO_CHECK_PASSES passes in all (3 unless set):
+# the nets released in the second pass are checked once more. What the last
+# pass leaves is reported and stays for sign-off to judge.
 proc eco_route_changed {work_dir} {
-  set passes [expr {[info exists ::env(ECO_CHECK_PASSES)] ? $::env(ECO_CHECK_PASSES) : 2}]
+  set passes [expr {[info exists ::env(ECO_CHECK_PASSES)] ? $::env(ECO_CHECK_PASSES) : 3}]
   for {set pass 1} {$pass <= $passes} {incr pass} {
     eco_route_pass $work_dir/pass$pass
     set nets [eco_check_changed $work_dir/pass$pass]
@@ -283,9 +309,8 @@ proc eco_route_changed {work_dir} {
     if {$pass == $passes} {
       break
     }
-    # A net only marked rebuilt keeps the wire of the pass before, the
-    # violation with it (change 1 of run 023's A1 kept all 9), so each is
-    # released to keep only its pin vias. A net whose cells span more than
+    # A net only marked rebuilt would keep the wire of the pass before, and
+    # the violation with it, so each is released to keep only its pin vias. A net whose cells span more than
     # 60 um (the flag's reset and overflow nets) keeps its wire, since the
     # router's window follows its pins.
     set block [ord::get_db_block]
