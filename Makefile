@@ -26,6 +26,7 @@ help:
 	@echo "make gds-compare-test  the comparison on the A0 GDS itself and on bad copies of it"
 	@echo "make spare-map         doc/spare_cells.rst and its picture from the final database"
 	@echo "make a1         revision A1: the patched RTL's synthesis, and A0's final database with both metal-only changes"
+	@echo "make a1-probe   both A1 changes connected, unrouted, on A0's clock-tree database, read with placement parasitics"
 	@echo "make a1-views   A1's hand-off views in build/a1/views"
 	@echo "make a1-checks  A1's spare cells per change, and the GDS comparison with A0"
 	@echo "make signoff    A0 and A1 from this checkout to GDS, the sign-off command and our own checks on each"

@@ -299,6 +299,11 @@ proc eco_route_pass {work_dir} {
 # the nets released in the second pass are checked once more. What the last
 # pass leaves is reported and stays for sign-off to judge.
 proc eco_route_changed {work_dir} {
+  # ECO_PROBE connects the changes and routes nothing, for make a1-probe
+  if {[info exists ::env(ECO_PROBE)] && $::env(ECO_PROBE)} {
+    utl::info FLW 1059 "eco probe: [llength $::eco_changed_nets] changed nets left unrouted"
+    return
+  }
   set passes [expr {[info exists ::env(ECO_CHECK_PASSES)] ? $::env(ECO_CHECK_PASSES) : 3}]
   for {set pass 1} {$pass <= $passes} {incr pass} {
     eco_route_pass $work_dir/pass$pass

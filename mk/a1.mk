@@ -126,3 +126,24 @@ a1-own-checks:
 	$(MAKE) --no-print-directory -k a1-checks a1-checks-test layout-checks scan-shift reset-x-netlist idle-power \
 		LAYOUT_ODB=$(A1_ODB) LAYOUT_DIR=$(A1_BUILD)/own/layout SCAN_ODB=$(A1_ODB) RESET_ODB=$(A1_ODB) \
 		FINAL_ODB=$(A1_ODB) POWER_CONFIG=signoff/acc_engine_a1.toml OWN_SIM_BUILD=$(A1_BUILD)/own/sim
+
+# A reading of both changes before their routing: the ECO scripts on A0's
+# clock-tree database with ECO_PROBE, which connects the changes and routes
+# nothing, then flow/a1_probe.tcl with placement parasitics (slew on the nets
+# of the used spares, hold and setup at the spare flops). Estimates for judging
+# a change in minutes instead of the hour of make a1-layout; no sign-off figure.
+A1_PROBE_WORK := $(A1_BUILD)/probe
+A1_PROBE_RESULTS := $(A1_PROBE_WORK)/results/asap7/acc_engine/base
+A1_PROBE_ORFS = MAKEFLAGS= $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(CURDIR)/$(A1_PROBE_WORK) NUM_CORES=1 DONT_USE_CELLS='$(FLOW_DONT_USE)' ECO_PROBE=1
+.PHONY: a1-probe
+
+a1-probe: cts
+	rm -rf $(A1_PROBE_WORK)
+	mkdir -p $(A1_PROBE_RESULTS)
+	cp $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc $(A1_PROBE_RESULTS)/
+	$(A1_PROBE_ORFS) run RUN_SCRIPT=flow/a1_ready_eco.tcl RUN_LOG_NAME_STEM=a1_probe_ready ECO_INPUT=4_cts.odb ECO_OUTPUT=a1_probe_ready.odb
+	$(A1_PROBE_ORFS) run RUN_SCRIPT=flow/a1_flag_eco.tcl RUN_LOG_NAME_STEM=a1_probe_flag ECO_INPUT=a1_probe_ready.odb ECO_OUTPUT=a1_probe.odb
+	$(A1_PROBE_ORFS) run RUN_SCRIPT=flow/a1_probe.tcl RUN_LOG_NAME_STEM=a1_probe
+	grep -h 'FLW-10[0-9][0-9]' $(A1_PROBE_WORK)/logs/asap7/acc_engine/base/a1_probe_*.log
+	grep -h -A1000 'a1 probe:' $(A1_PROBE_WORK)/logs/asap7/acc_engine/base/a1_probe.log | grep -E 'a1 probe|VIOLATED|MET' | head -80

@@ -2,7 +2,7 @@
 
 `acc_engine` is the typed accumulate-on-unpack engine of a 200 Gb/s NIC port. It takes 256-bit payload beats from the wire, walks a two-level strided descriptor to turn every element into a host address, and applies sum, min, max or replace on FP64, FP32, INT64 and INT32 into a 32 KiB two-way write-back cache, which fills and evicts over a 256-bit AXI4 master. Completions leave on a 64-bit port, and descriptors, checkpoints and status are reached over a register ring on its own 125 MHz clock. The block is implemented flat in ASAP7 at 875 MHz with OpenROAD-flow-scripts: 20 SRAM macros, three lanes (24 bytes per cycle) and 133,203 synthesised cells (run 023).
 
-Status: not signed off. Revision A0 of this RTL is laid out to the final database in run 023 (`runs/023-reset-history-and-leaf-spans.rst`), and the whole sign-off command on it passes every check at the targets but gave SIGNOFF FAIL on one group, clocks, only because the two pending rows of run 022's clock slew were still listed and nothing failed under them (worst clock slew 25.2 ps against 60 ps). With those rows removed at this commit, `signoff run signoff/acc_engine.toml --only clocks` on the same database passes (16 of 16 items), so every group of A0 has passed on run 023, though no single whole run with these rows has given SIGNOFF PASS yet. Our own checks pass on run 023, the four-state reset check on the netlist included. Revision A1 has no final database on this RTL: its build from run 023's database left 9 violations on 12 nets in the router's check on change 1 and then stopped in change 2's second pass: the router found no access point for a pin made of kept metal (DRT-0074 on eco_kept_5) and left eco_a1_flag_hold and u_cache/u_line_table/_07107_ unrouted (FLW-1049), so A1's sign-off, own checks and idle power are not measured. The last finished A1 is run 020, of the RTL before the mends. No release has been made.
+Status: not signed off. Revision A0 of this RTL is laid out to the final database in run 023 (`runs/023-reset-history-and-leaf-spans.rst`), and the whole sign-off command on it passes every check at the targets but gave SIGNOFF FAIL on one group, clocks, only because the two pending rows of run 022's clock slew were still listed and nothing failed under them (worst clock slew 25.2 ps against 60 ps). With those rows removed at this commit, `signoff run signoff/acc_engine.toml --only clocks` on the same database passes (16 of 16 items), so every group of A0 has passed on run 023, though no single whole run with these rows has given SIGNOFF PASS yet. Our own checks pass on run 023, the four-state reset check on the netlist included. Revision A1 of this RTL was built from run 023's final database to its end by `make signoff` at `44019e8` from a clean checkout, and its sign-off failed outside the pending list on data slew (3 pins on `lane_overflow[2]`, worst 398.3 ps at SS), hold at the overflow flag's scan input (-7.03 ps at FF) and four M2 marks of routing and DRC (corner spacing, minimum area, V1 enclosure); `signoff/pending` lists each with its figure. `07bc77b` mends the ECO for each of them, and A1 has not been built with those mends, so A1 has no sign-off, own checks or idle power on this RTL in the tree. The last A1 with recorded figures is run 020, of the RTL before the mends. No release has been made.
 
 ![Final database, run 023](runs/023-final.png)
 
@@ -36,7 +36,7 @@ A0's figures come from run 023 (`runs/023-reset-history-and-leaf-spans.rst`): th
 | Reset | no control output unknown after reset | passes on the RTL (`make reset-x-rtl`, in CI) and on run 023's final netlist (run 022's netlist failed on 10 outputs) | `make reset-x` |
 | Function, equivalence, crossings | bench, gate-level runs, proofs | bench (16 of 16), coverage, mutants (27 of 30, 7 known survivors in `doc/mutants.rst`), gate-level runs (24 of 24), equivalence with synthesis, structure and crossings pass | sign-off |
 
-Revision A1 on this RTL: not built (see the status above). `make a1-patch-check` passes on this RTL (the patches apply without offset, alone and in turn, and do not touch the reset unit).
+Revision A1 on this RTL: built by `make signoff` at `44019e8`, whose A1 sign-off failed on the items in `signoff/pending`; not built with the ECO mends of `07bc77b` (see the status above and the open items). `make a1-patch-check` passes on this RTL (the patches apply without offset, alone and in turn, and do not touch the reset unit).
 
 The last A1 measured is run 020, built from run 019's final database with `make a1-layout` at `ca496e7`; sign-off is `signoff run signoff/acc_engine_a1.toml -j 8 --record` on it at `ca496e7`, with power and IR drop run again with `--only power,ir` after the workload's run name was corrected in the configuration (same commit):
 
@@ -64,7 +64,7 @@ Closed: the specification (`doc/interface.rst`) with revision A1, the plan with 
 Open (`signoff/pending` lists each sign-off item with its figure and cause):
 
 - The whole sign-off on run 023 gave SIGNOFF FAIL only on the two clock slew rows of run 022 that no longer fail; they are removed at this commit, and `--only clocks` then passes (16 of 16), but no whole run with the rows as they now stand has been made, so A0 has no SIGNOFF PASS on record yet.
-- Revision A1: no final database on this RTL. Its build from run 023's final database (`make a1-layout`) failed: change 1 took three routing rounds and left 9 violations on 12 nets in the router's check after two passes (FLW-1055); change 2 took two rounds (8.0 GB peak), its check found 15 violations on 22 nets, and the second pass the router found no access point for a pin made of kept metal (DRT-0074 on eco_kept_5) and left eco_a1_flag_hold and u_cache/u_line_table/_07107_ unrouted (FLW-1049). The ECO router now leaves a kept pin via that cannot move for the check to judge (`0ba48d4`), where the trial on run 022 stopped (FLW-1049). A1's sign-off, own checks and idle power (a target of both revisions) are not measured on this RTL, and the A1 rows of `signoff/pending` still give run 020's routing and DRC items.
+- Revision A1: `make signoff` at `44019e8` built A1 from run 023's final database and its sign-off failed on six items outside the pending list, now listed there: data slew at SS in both modes (3 pins on `lane_overflow[2]`, worst `spare_30_14/A` 398.3 ps and `u_completion/_6533_/B` 378.9 ps), hold at the flag flop's scan input (`spare_30_38/SI` from `u_cache/u_line_table/entry_lane[7]`, -7.03 ps at FF and -1.00 ps at TT, and one more slack item that the summary did not name), DRC M2.S.6 (2) and V1.M2.EN.2 (1), and routing Corner_Spacing/M2 (2) and Min_Area/M2 (3). `07bc77b` mends the ECO for each: a spare BUFx4 near lane 2's x1 inverter drives `lane_overflow[2]`, which runs about 104 um to the flag's gates (FLW-1030); the flag joins the scan chain after a flop of its own ungated clock leaf instead of one behind a clock gate of the line table, 32 ps earlier (FLW-1022); the ECO router lengthens a kept piece under the minimum area on M2 or M3 along its track (a pin via of a released net reached by a VIA23 alone covers 504 of 666 nm2); and the router's check runs three passes instead of two. `make a1-probe` (both changes connected on the clock-tree database of run 023's flow, rebuilt at this commit, and read with placement parasitics, no sign-off figure) gives `lane_overflow[2]` 135.6 ps of slew at the flag's NOR2, against 335.5 ps with the ECO scripts of `44019e8`, and the flag's scan input +40.1 ps of hold, against +8.0 ps after `entry_lane[7]`; no net on the used spares reads above 253.1 ps (`core_logic_reset`). The ECO router's new code ran on the flow's small `gcd` design with nets released to their pin vias, and has not run on this block. A1 has not been built with the mends, so whether these items still fail is not known; A1's own checks and idle power (a target of both revisions) have no figures on this RTL in the tree, and the run 020 rows of `signoff/pending` (M3 items) were not named at `44019e8`.
 - Noted and left: `m_axi_rvalid`, `m_axi_bvalid` and `ring_in_valid` pass through a gate or a clock gate's enable before their first flop, as the specification's port section states. A B that comes after its AW handshake but before the burst's last W beat, which AXI4 forbids, is counted (design review U3).
 - With three lanes the 16-entry line table holds about nine valid entries at most, so entries 10 to 15 are never taken (found while analysing the surviving mutants); left as the plan sized it.
 - Data slew was closed on runs 022 and 023 without the sizing ECO (`ECO_SIZING = 0`); `flow/eco_size.tcl` and `flow/eco_size_route.tcl` stay in the tree unused, and were last run on run 019's database at `02562c3`.
@@ -86,6 +86,7 @@ Open (`signoff/pending` lists each sign-off item with its figure and cause):
 | `make layout-checks`, `make scan-shift`, `make reset-x`, `make idle-power`, `make eco-check-test` | our own checks, each on the final database by default (the last on the ECO's database) |
 | `make a1-rtl`, `make a1-patch-check`, `make bench REVISION=A1` | revision A1's RTL (the frozen RTL copied to `build/a1` and patched from `eco/`), the check that each patch applies alone and in turn, and the bench on A1 |
 | `make a1`, `make a1-views`, `make a1-checks` | revision A1: the patched RTL's synthesis and A0's final database with both metal-only changes (`build/a1/flow`), its hand-off views, and its own targets (spare cells per change from the ECO logs, at most 30, and the GDS comparison with A0) |
+| `make a1-probe` | both A1 changes connected, unrouted, on A0's clock-tree database (`build/a1/probe`), with slew on the used spares' nets and hold and setup at the spare flops from placement parasitics: a reading in minutes before `make a1-layout`, no sign-off figure |
 | `make gds-compare`, `make gds-compare-test`, `make spare-map` | the layer-by-layer comparison of the A0 and A1 GDS, its test on bad inputs made from the A0 GDS, and the spare-cell map (`doc/spare_cells.rst`) |
 
 The project needs the installed `signoff` command (the block's sign-off), OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7 platform, Yosys with `read_slang`, Verilator 5, Icarus Verilog, KLayout with its Python module in `$PYTHON_EXE`, Python 3 with NumPy, and for `make model` the Debian package `rumur`. Detailed routing of this block peaks at about 40 to 41 GB on eleven or fourteen threads (runs 014 to 023), so a machine with 48 GB runs nothing heavy beside it; the A1 build's routing rounds and check peak at about 7.5 GB (run 023).
