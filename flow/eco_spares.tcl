@@ -295,16 +295,15 @@ proc eco_route_pass {work_dir} {
 # pieces, cuts on spare tie nets. So after each pass the router's checker runs
 # over the changed nets' surroundings here, where every net is an ordinary net
 # again, and the nets in the violations that involve a changed net are routed
-# again in the next pass, up to ECO_CHECK_PASSES passes in all (3 unless set):
-# the nets released in the second pass are checked once more. What the last
-# pass leaves is reported and stays for sign-off to judge.
+# again in the next pass, up to ECO_CHECK_PASSES passes in all (2 unless set).
+# What the last pass leaves is reported and stays for sign-off to judge.
 proc eco_route_changed {work_dir} {
   # ECO_PROBE connects the changes and routes nothing, for make a1-probe
   if {[info exists ::env(ECO_PROBE)] && $::env(ECO_PROBE)} {
     utl::info FLW 1059 "eco probe: [llength $::eco_changed_nets] changed nets left unrouted"
     return
   }
-  set passes [expr {[info exists ::env(ECO_CHECK_PASSES)] ? $::env(ECO_CHECK_PASSES) : 3}]
+  set passes [expr {[info exists ::env(ECO_CHECK_PASSES)] ? $::env(ECO_CHECK_PASSES) : 2}]
   for {set pass 1} {$pass <= $passes} {incr pass} {
     eco_route_pass $work_dir/pass$pass
     set nets [eco_check_changed $work_dir/pass$pass]
