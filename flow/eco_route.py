@@ -140,6 +140,29 @@ def lowest(item):
     return min(level(layer) for layer, _ in item["boxes"])
 
 
+# Groups of the indices 0 to count - 1 that linked(first, second) joins, or a
+# pair given joins, each a list in the order of its first index
+def components(count, linked, pairs=()):
+    parent = list(range(count))
+
+    def find(node):
+        while parent[node] != node:
+            parent[node] = parent[parent[node]]
+            node = parent[node]
+        return node
+
+    for first in range(count):
+        for second in range(first + 1, count):
+            if linked(first, second):
+                parent[find(first)] = find(second)
+    for first, second in pairs:
+        parent[find(first)] = find(second)
+    groups = {}
+    for node in range(count):
+        groups.setdefault(find(node), []).append(node)
+    return list(groups.values())
+
+
 # Removes, over and over, each shape above M1 that leads nowhere: one that
 # touches at most one other shape and lies on none of the net's own pins.
 def prune(items, own):
@@ -507,26 +530,14 @@ for name in sorted(changed):
         created.append((name, key, item))
         items.append(item)
 
-    parent = list(range(len(items)))
-
-    def find(node):
-        while parent[node] != node:
-            parent[node] = parent[parent[node]]
-            node = parent[node]
-        return node
-
-    for first in range(len(items)):
-        for second in range(first + 1, len(items)):
-            if any(layer == other_layer and not layer.startswith("V") and touches(rect, other_rect)
-                   for layer, rect in items[first]["boxes"] for other_layer, other_rect in items[second]["boxes"]):
-                parent[find(first)] = find(second)
+    pairs = []
     for key in own_pins:
         under = [node for node in range(len(items)) if on_pin(items[node], pins[key])]
-        for node in under[1:]:
-            parent[find(node)] = find(under[0])
-    groups = {}
-    for node in range(len(items)):
-        groups.setdefault(find(node), []).append(items[node])
+        pairs += [(node, under[0]) for node in under[1:]]
+    groups = dict(enumerate([items[node] for node in nodes] for nodes in components(
+        len(items), lambda first, second: any(
+            layer == other_layer and not layer.startswith("V") and touches(rect, other_rect)
+            for layer, rect in items[first]["boxes"] for other_layer, other_rect in items[second]["boxes"]), pairs)))
     # A wire kept whole is one node already, though its pieces may meet only
     # inside a cell pin, so it is one pin here and the router never joins the
     # pieces again (lane_overflow[0] and [2] were, outside the window)
@@ -730,24 +741,10 @@ for name in sorted(changed):
         # The net's own cell pins on the layer count towards the area
         rects = kept_rects + [rect for item in new_wires[name] for other, rect in item["boxes"] if other == layer_name] \
             + [rect for pin in pins.values() if pin["net"] == name for other, rect in pin["boxes"] if other == layer_name]
-        parent = list(range(len(rects)))
-
-        def find(node):
-            while parent[node] != node:
-                parent[node] = parent[parent[node]]
-                node = parent[node]
-            return node
-
-        for first in range(len(rects)):
-            for second in range(first + 1, len(rects)):
-                if abutting(rects[first], rects[second]):
-                    parent[find(first)] = find(second)
-        groups = {}
-        for node in range(len(rects)):
-            groups.setdefault(find(node), []).append(node)
+        groups = components(len(rects), lambda first, second: abutting(rects[first], rects[second]))
         extra = [(other, rect) for other, items in new_wires.items() if other != name
                  for item in items for shape_layer, rect in item["boxes"] if shape_layer == layer_name]
-        for nodes in groups.values():
+        for nodes in groups:
             if not any(node < len(kept_rects) for node in nodes):
                 continue
             group = [rects[node] for node in nodes]
