@@ -437,7 +437,7 @@ Revision A1 is a metal-only respin of A0. No cell moves and nothing below V1 cha
 
 In A1 ``in_ready`` is already low in the cycle of the sixth burst's AW handshake. When a B handshake in cycle ``b`` takes the count below six, ``in_ready`` stays low up to cycle ``b + 3`` and can rise in cycle ``b + 4`` at the earliest. The change gives the host fabric's new response path slack. ``FP_OVERFLOW`` is set by any FP sum of two finite operands that rounds to an infinity and is cleared by a ``STATUS`` write with bit 3 set. Software cannot tell the revisions apart by ``ID``.
 
-The flag's flop is a spare scan flop on an existing ``core_clk`` leaf, and it joins the nearest chain. That chain is one flop longer in A1, so the polarity of its ``scan_out`` flips. In run 020 (A1 from run 019) it is chain 4, which grows from 1,152 to 1,153 flops; the flag sits between ``u_iterator/u_word_queue/entry[75]`` and ``entry[86]``.
+The flag's flop is a spare scan flop on an existing ungated ``core_clk`` leaf, and it joins a chain right after a flop of that same leaf, at the pair nearest to it, so that the hold check at its scan input sees no skew between leaves. That chain is one flop longer in A1, so the polarity of its ``scan_out`` flips. In run 020 (A1 from run 019) it is chain 4, which grows from 1,152 to 1,153 flops; the flag sits between ``u_iterator/u_word_queue/entry[75]`` and ``entry[86]``.
 
 Open items
 ----------
