@@ -392,15 +392,37 @@ proc eco_check_changed {work_dir} {
   set started [clock seconds]
   set margin [expr {2 * $dbu}]
   set edge [expr {0.5 * $dbu}]
+  set boxes {}
+  foreach run $runs {
+    lassign $run x_min y_min x_max y_max
+    lappend boxes [list [expr {$x_min - $margin}] [expr {$y_min - $margin}] [expr {$x_max + $margin}] [expr {$y_max + $margin}]]
+  }
+  # The checker keeps the design that it read at its first call in a session,
+  # so each pass checks a database written after its wires, in a session of
+  # its own (flow/eco_check_boxes.tcl)
+  set file [open $work_dir/eco_check_boxes.txt w]
+  puts $file [join $boxes \n]
+  close $file
+  file delete {*}[glob -nocomplain $work_dir/eco_check_*.rpt]
+  write_db $work_dir/eco_check.odb
+  set ::env(ECO_CHECK_DB) $work_dir/eco_check.odb
+  set ::env(ECO_CHECK_BOXES) $work_dir/eco_check_boxes.txt
+  set ::env(ECO_CHECK_DIR) $work_dir
+  set log_name $work_dir/eco_check.log
+  if {[catch {exec bash -c "exec openroad -no_splash -no_init -exit -threads [ord::thread_count] \
+      [file join $::eco_flow_dir eco_check_boxes.tcl]" >& $log_name} message]} {
+    utl::error FLW 1060 "eco check failed, see $log_name: $message"
+  }
+  file delete $work_dir/eco_check.odb
   set nets {}
   set seen [dict create]
   set index 0
-  foreach run $runs {
+  foreach box $boxes {
     incr index
-    lassign $run x_min y_min x_max y_max
-    set box [list [expr {$x_min - $margin}] [expr {$y_min - $margin}] [expr {$x_max + $margin}] [expr {$y_max + $margin}]]
     set report $work_dir/eco_check_$index.rpt
-    drt::check_drc -box $box -output_file $report -marker_name eco_check
+    if {![file exists $report]} {
+      utl::error FLW 1061 "eco check wrote no $report, see $log_name"
+    }
     set file [open $report]
     set sources {}
     set kind ""

@@ -67,7 +67,7 @@ A1_ODB := $(A1_RESULTS)/6_final.odb
 A1_ORFS = MAKEFLAGS= flock $(A1_FLOW_WORK)/.lock $(MAKE) --no-print-directory \
 	-f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(CURDIR)/$(A1_FLOW_WORK) NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)'
-A1_ECO_FILES := flow/a1_ready_eco.tcl flow/a1_flag_eco.tcl flow/eco_spares.tcl flow/eco_route.py flow/layer_rc.tcl
+A1_ECO_FILES := flow/a1_ready_eco.tcl flow/a1_flag_eco.tcl flow/eco_spares.tcl flow/eco_route.py flow/eco_check_boxes.tcl flow/layer_rc.tcl
 
 # As stage_run in mk/flow.mk, with A1's stamps: the recipe runs when the hash of
 # its inputs differs from the one its last good run left.

@@ -84,7 +84,7 @@ GRT_SETTINGS := [A-Z_]*GLOBAL_ROUTE[A-Z_]*|SKIP_INCREMENTAL_REPAIR|ROUTING_LAYER
 ROUTE_FILES := flow/layer_rc.tcl
 ROUTE_SETTINGS := [A-Z_]*DETAIL_ROUTE[A-Z_]*|DETAILED_ROUTE_[A-Z_]*|SKIP_ANTENNA_REPAIR_POST_DRT
 ECO_FILES := flow/eco_extract.tcl flow/eco_timing.tcl flow/eco_check.tcl flow/layer_rc.tcl \
-	flow/eco_size.tcl flow/eco_size_route.tcl flow/eco_spares.tcl flow/eco_route.py
+	flow/eco_size.tcl flow/eco_size_route.tcl flow/eco_spares.tcl flow/eco_route.py flow/eco_check_boxes.tcl
 ECO_SETTINGS := [A-Z]*_SLACK_MARGIN|FILL_CELLS|ECO_SIZING
 FINAL_FILES := flow/layer_rc.tcl
 FINAL_SETTINGS := [A-Z_]*FINAL[A-Z_]*|GDS_[A-Z_]*|USE_FILL|SKIP_REPORT_METRICS
