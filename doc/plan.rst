@@ -280,6 +280,6 @@ Revision A1 makes two changes, each an RTL patch in ``eco/`` and a script on the
 
 In RTL terms the flag loads ``!rst & (event | flag & !(status_clear & access_data[3]))``, where the event is the OR of the three lanes' ``overflow`` flops, which takes 7 to 9 gates. Its read leg ``flag & select_status & !access_write`` is ORed into the D input of ``response_data[3]`` behind the response mux. A ``STATUS`` read never fails and never finishes a table access, so the leg needs no other term. The ``STATUS`` decode is kept as a net of its own in A0, so the leg takes about 4 gates and the whole change 11 to 13 gates and the scan flop.
 
-Each script finds its spare cells and nets by query, connects them, and routes only the changed nets in a scratch session read from the DEF. A changed net keeps the vias on its pins, so M1 and the pins' V1 cuts stay as A0 drew them, and a net that only gains loads keeps its whole wire. Every other net is held so that the router cannot move it. The session keeps only a window of 15 um around the terminals that the router must reach; for a net that keeps its whole wire these are its new pins, since the reset net that the flag joins spans the die. Held nets are first special wiring, and the router routes the changed nets against it. Its checker does not apply corner spacing between a new wire and special wiring, which up to run 018 left corner-spacing marks in the real database that the router had reported clean (19 in change 2 on run 018). So every held net with a shape within 0.2 um of a new wire on the same layer is then written back as ordinary wiring of type FIXED, and the router runs a second time. It never rips up a FIXED net, keeps the new wires in its first three passes and checks every rule between them, and its later passes mend any mark by moving the new wires only. A kept piece on M2 or M3 that ends up under the layer's minimum area, such as a pin via reached by a via from above alone, is lengthened along its track where the spacing rules allow. Afterwards the router's checker runs over the changed nets' surroundings in the real database, and the nets of any violation that involves a changed net are routed again, once, from their pin vias (a net whose cells span more than 60 um keeps its wire); what remains is reported and left to sign-off. Two other forms were tried on run 019's database and dropped: held nets typed FIXED from the start, which made each of the router's passes over the die take about 35 minutes for change 2, and held nets near the changed nets' guides typed ROUTED, which the router took up and left with 264 violations. A1 has its own sign-off configuration, which shares everything but the design, the files and the power run with A0's and adds a frozen comparison with A0's final database: placement, base layers, pins, outline, ports and the clock tree, with the flag flop as the one sink that A1 adds, and M1 unchanged.
+Each script finds its spare cells and nets by query, connects them, and routes only the changed nets in a scratch session read from the DEF. A changed net keeps the vias on its pins, so M1 and the pins' V1 cuts stay as A0 drew them, and a net that only gains loads keeps its whole wire. Every other net is held so that the router cannot move it. The session keeps only a window of 15 um around the terminals that the router must reach; for a net that keeps its whole wire these are its new pins, since the reset net that the flag joins spans the die. Held nets are first special wiring, and the router routes the changed nets against it. Its checker does not apply corner spacing between a new wire and special wiring, which up to run 018 left corner-spacing marks in the real database that the router had reported clean (19 in change 2 on run 018). So every held net with a shape within 0.2 um of a new wire on the same layer is then written back as ordinary wiring of type FIXED, and the router runs a second time. It never rips up a FIXED net, keeps the new wires in its first three passes and checks every rule between them, and its later passes mend any mark by moving the new wires only. A kept piece on M2 or M3 that ends up under the layer's minimum area, such as a pin via reached by a via from above alone, is lengthened along its track where the spacing rules allow. Afterwards the router's checker runs over the changed nets' surroundings in the real database, written after the pass and read in a session of its own because the checker keeps the design that it read first in a session, and the nets of any violation that involves a changed net are routed again, once, from their pin vias (a net whose cells span more than 60 um keeps its wire); what remains is reported and left to sign-off. Two other forms were tried on run 019's database and dropped: held nets typed FIXED from the start, which made each of the router's passes over the die take about 35 minutes for change 2, and held nets near the changed nets' guides typed ROUTED, which the router took up and left with 264 violations. A1 has its own sign-off configuration, which shares everything but the design, the files and the power run with A0's and adds a frozen comparison with A0's final database: placement, base layers, pins, outline, ports and the clock tree, with the flag flop as the one sink that A1 adds, and M1 unchanged.
 
 The two GDS files are compared layer by layer (``make gds-compare``). Every layer is flattened and XORed in 30 um tiles, and each changed layer is listed with its added and removed polygons and their area. The comparison fails when any layer that the platform's layer map does not name as V1 or a layer above it differs, which includes M1, the front-end and threshold-voltage layers, the cell boundary and any unmapped layer. It also fails when a placed cell or macro of the top cell has moved, appeared or gone, because an empty macro view would escape the XOR. Via cells of the routing are left to the XOR. The spare-cell map (``make spare-map``) lists every group with its location and contents and marks the cells that A1 used, from the list of used cells written by the A1 ECO. This list has one spare instance per line, followed by the name of the change.
