@@ -2,7 +2,7 @@
 
 `acc_engine` is the typed accumulate-on-unpack engine of a 200 Gb/s NIC port. It takes 256-bit payload beats from the wire, walks a two-level strided descriptor to turn every element into a host address, and applies sum, min, max or replace on FP64, FP32, INT64 and INT32 into a 32 KiB two-way write-back cache, which fills and evicts over a 256-bit AXI4 master. Completions leave on a 64-bit port, and descriptors, checkpoints and status are reached over a register ring on its own 125 MHz clock. The block is implemented flat in ASAP7 at 875 MHz with OpenROAD-flow-scripts: 20 SRAM macros, three lanes (24 bytes per cycle) and 133,203 synthesised cells (run 023).
 
-Status: not signed off. Revision A0 of this RTL is laid out to the final database in run 023 (`runs/023-reset-history-and-leaf-spans.rst`), and the whole sign-off command on it passes every check at the targets but gave SIGNOFF FAIL on one group, clocks, only because the two pending rows of run 022's clock slew were still listed and nothing failed under them (worst clock slew 25.2 ps against 60 ps). With those rows removed at this commit, `signoff run signoff/acc_engine.toml --only clocks` on the same database passes (16 of 16 items), so every group of A0 has passed on run 023, though no single whole run with these rows has given SIGNOFF PASS yet. Our own checks pass on run 023, the four-state reset check on the netlist included. Revision A1 of this RTL was built from run 023's final database to its end by `make signoff` at `44019e8` from a clean checkout, and its sign-off failed outside the pending list on data slew (3 pins on `lane_overflow[2]`, worst 398.3 ps at SS), hold at the overflow flag's scan input (-7.03 ps at FF) and four M2 marks of routing and DRC (corner spacing, minimum area, V1 enclosure); `signoff/pending` lists each with its figure. `07bc77b` mends the ECO for each of them, and A1 has not been built with those mends, so A1 has no sign-off, own checks or idle power on this RTL in the tree. The last A1 with recorded figures is run 020, of the RTL before the mends. No release has been made.
+Status: not signed off. Revision A0 of this RTL is laid out to the final database in run 023 (`runs/023-reset-history-and-leaf-spans.rst`), and the whole sign-off command on it passes every check at the targets but gave SIGNOFF FAIL on one group, clocks, only because the two pending rows of run 022's clock slew were still listed and nothing failed under them (worst clock slew 25.2 ps against 60 ps). With those rows removed at this commit, `signoff run signoff/acc_engine.toml --only clocks` on the same database passes (16 of 16 items), so every group of A0 has passed on run 023, though no single whole run with these rows has given SIGNOFF PASS yet. Our own checks pass on run 023, the four-state reset check on the netlist included. Revision A1 of this RTL was built from run 023's final database to its end by `make signoff` at `44019e8` from a clean checkout, and its sign-off failed outside the pending list on data slew (3 pins on `lane_overflow[2]`, worst 398.3 ps at SS), hold at the overflow flag's scan input (-7.03 ps at FF) and M2 marks of routing and DRC (corner spacing, minimum area, V1 enclosure); `signoff/pending` lists each with its figure. `07bc77b` and `ffd1df3` mend the ECO for them, and A1 has not been built with those mends, so A1 has no sign-off, own checks or idle power on this RTL in the tree. The last A1 with recorded figures is run 020, of the RTL before the mends. No release has been made.
 
 ![Final database, run 023](runs/023-final.png)
 
