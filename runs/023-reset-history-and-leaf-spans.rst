@@ -174,3 +174,15 @@ Revision A1
     [ERROR FLW-1049] eco route failed
 
 The pin is kept metal of a released net offered to the router as a pin, and the router found no way onto it. A1 has no final database, sign-off or own checks on this RTL.
+
+A1 from this database at ``44019e8``
+------------------------------------
+
+``make signoff`` at ``44019e8`` from a clean checkout, with the ECO router mends of ``1f3b9d1`` and ``44019e8``, built A1 from this database to its end; its logs and reports are not in the tree. A1's sign-off failed on these items outside the pending list, as its summary printed them:
+
+- ``electrical``: slew at SS in func and shift, 3 pins over 320 ps, worst ``spare_30_14/A`` 398.3 ps and ``u_completion/_6533_/B`` 378.9 ps, all on ``lane_overflow[2]``;
+- ``slack``: hold at ``spare_30_38/SI`` (the flag flop) from ``u_cache/u_line_table/entry_lane[7]``, -7.03 ps at FF and -1.00 ps at TT in func and -1.00 ps at TT in shift, 1 of 39,516 endpoints, and one more slack item that the summary did not name;
+- ``drc``: M2.S.6 at (125.52, 105.40) and (110.84, 95.98), V1.M2.EN.2 at (113.08, 25.96);
+- ``routing``: Corner_Spacing/M2 (``net19796`` and ``u_cache/u_line_table/net21840``; ``u_cache/u_line_table/net21723`` and ``net21855``) and Min_Area/M2 (``u_registers/_0024_`` once, ``u_registers/_0403_`` twice).
+
+``07bc77b`` and ``ffd1df3`` mend the ECO for these (``signoff/pending`` gives each item's cause and mend). ``make a1-probe`` at ``480f289``, on the clock-tree database of this run's flow rebuilt at that commit (global routing repeated this run's +34.89 / +6.43 ps), reads ``lane_overflow[2]`` at 135.6 ps of slew at the flag's NOR2 and the flag's scan input at +40.1 ps of hold, with placement parasitics; with the ECO scripts of ``44019e8`` the same reading gives 335.5 ps and +8.0 ps. The rebuild was stopped in detailed routing, so A1 has not been built with the mends.

@@ -224,7 +224,7 @@ One row for each run that decided something. Timing is at the slow corner (SS, 0
      - 67,963 after the first pass, 0 after the ninth; sign-off: routing, DRC and LVS pass
      - 19,940 um2 of cells, 57.5% utilisation; insertion 325.9 ps, skew 54.6 ps at SS; static IR drop 2.51%; idle power 13.6%; data slew passes (304.3 ps); clock slew at TT over on 31 pins (111.97 ps)
    * - 023
-     - the RTL of ``205b211`` (reset overlap as a 23-stage history) with gate groups cut at gaps over 15 um and leaf buffers moved to their registers, to the final database (detailed routing eight passes, 2 h 47 min on fourteen threads), swap ECO, final; the whole sign-off command (27 groups pass; clocks fails only on the two pending rows of run 022's clock slew, removed, after which ``--only clocks`` passes) and our own checks (all pass); the A1 build stopped in change 2's second routing pass (DRT-0074, two nets unrouted)
+     - the RTL of ``205b211`` (reset overlap as a 23-stage history) with gate groups cut at gaps over 15 um and leaf buffers moved to their registers, to the final database (detailed routing eight passes, 2 h 47 min on fourteen threads), swap ECO, final; the whole sign-off command (27 groups pass; clocks fails only on the two pending rows of run 022's clock slew, removed, after which ``--only clocks`` passes) and our own checks (all pass); the A1 build stopped in change 2's second routing pass (DRT-0074, two nets unrouted); A1 from it by ``make signoff`` at ``44019e8`` finished and failed sign-off on data slew, hold at the flag and M2 marks, now in ``signoff/pending``
      - 3
      - +0.0160 at SS (sign-off, both modes); +0.0349 at global routing (flow view)
      - 0

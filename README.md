@@ -64,7 +64,7 @@ Closed: the specification (`doc/interface.rst`) with revision A1, the plan with 
 Open (`signoff/pending` lists each sign-off item with its figure and cause):
 
 - The whole sign-off on run 023 gave SIGNOFF FAIL only on the two clock slew rows of run 022 that no longer fail; they are removed at this commit, and `--only clocks` then passes (16 of 16), but no whole run with the rows as they now stand has been made, so A0 has no SIGNOFF PASS on record yet.
-- Revision A1: `make signoff` at `44019e8` built A1 from run 023's final database and its sign-off failed on six items outside the pending list, now listed there: data slew at SS in both modes (3 pins on `lane_overflow[2]`, worst `spare_30_14/A` 398.3 ps and `u_completion/_6533_/B` 378.9 ps), hold at the flag flop's scan input (`spare_30_38/SI` from `u_cache/u_line_table/entry_lane[7]`, -7.03 ps at FF and -1.00 ps at TT, and one more slack item that the summary did not name), DRC M2.S.6 (2) and V1.M2.EN.2 (1), and routing Corner_Spacing/M2 (2) and Min_Area/M2 (3). `07bc77b` and `ffd1df3` mend the ECO: a spare BUFx4 near lane 2's x1 inverter drives `lane_overflow[2]`, which runs about 104 um to the flag's gates (FLW-1030); the flag joins the scan chain after a flop of its own ungated clock leaf instead of one behind a clock gate of the line table, whose leaf the probe below reads 32 ps earlier (FLW-1022); the ECO router lengthens a kept piece under the minimum area on M2 or M3 along its track (a pin via of a released net reached by a VIA23 alone covers 504 of 666 nm2), which also gives the V1 enclosure mark's pad a longer M2; and the router's check of each pass now runs in a session of its own on a database written after the pass (`ffd1df3`): the checker keeps the design that it read at its first call in a session, so at `44019e8` the second pass's check judged the first pass's wires and never saw what the second pass left, such as the two M2 corner-spacing marks, near the flag's scan detour, which now goes elsewhere. `make a1-probe` (both changes connected on the clock-tree database of run 023's flow, rebuilt at this commit, and read with placement parasitics, no sign-off figure) gives `lane_overflow[2]` 135.6 ps of slew at the flag's NOR2, against 335.5 ps with the ECO scripts of `44019e8`, and the flag's scan input +40.1 ps of hold, against +8.0 ps after `entry_lane[7]`; no net on the used spares reads above 253.1 ps (`core_logic_reset`). The ECO router's new code ran by hand (script not in the tree) on the flow's small `gcd` design with 80 nets released to their pin vias: it lengthened 3 pads and finished. There a short laid after a first check in the same session was not found by a second check and was found by a fresh session; with each check in a fresh session, the 9 marks after the first pass fell to 4 on one net (spacing and end-of-line keep-out within `_128_` on M2) after the second, and a third pass left the same 4, so the check stays at two passes. The new code has not run on this block. A1 has not been built with the mends, so whether these items still fail is not known; A1's own checks and idle power (a target of both revisions) have no figures on this RTL in the tree, and the run 020 rows of `signoff/pending` (M3 items) were not named at `44019e8`.
+- Revision A1: `make signoff` at `44019e8` built A1 from run 023's final database and its sign-off failed on six items outside the pending list, now listed there: data slew at SS in both modes (3 pins on `lane_overflow[2]`, worst `spare_30_14/A` 398.3 ps and `u_completion/_6533_/B` 378.9 ps), hold at the flag flop's scan input (`spare_30_38/SI` from `u_cache/u_line_table/entry_lane[7]`, -7.03 ps at FF and -1.00 ps at TT, and one more slack item that the summary did not name), DRC M2.S.6 (2) and V1.M2.EN.2 (1), and routing Corner_Spacing/M2 (2) and Min_Area/M2 (3). `07bc77b` and `ffd1df3` mend the ECO: a spare BUFx4 near lane 2's x1 inverter drives `lane_overflow[2]`, which runs about 104 um to the flag's gates (FLW-1030); the flag joins the scan chain after a flop of its own ungated clock leaf instead of one behind a clock gate of the line table, whose leaf the probe below reads 32 ps earlier (FLW-1022); the ECO router lengthens a kept piece under the minimum area on M2 or M3 along its track (a pin via of a released net reached by a VIA23 alone covers 504 of 666 nm2), which also gives the V1 enclosure mark's pad a longer M2; and the router's check of each pass now runs in a session of its own on a database written after the pass (`ffd1df3`): the checker keeps the design that it read at its first call in a session, so at `44019e8` the second pass's check judged the first pass's wires and never saw what the second pass left, such as the two M2 corner-spacing marks, near the flag's scan detour, which now goes elsewhere. `make a1-probe` at `480f289` (both changes connected on the clock-tree database of run 023's flow, rebuilt at that commit, and read with placement parasitics, no sign-off figure) gives `lane_overflow[2]` 135.6 ps of slew at the flag's NOR2, against 335.5 ps with the ECO scripts of `44019e8`, and the flag's scan input +40.1 ps of hold, against +8.0 ps after `entry_lane[7]`; no net on the used spares reads above 253.1 ps (`core_logic_reset`). The ECO router's new code ran by hand (script not in the tree) on the flow's small `gcd` design with 80 nets released to their pin vias, at `8aa818e` and `ffd1df3`: it lengthened 3 pads and finished. There a short laid after a first check in the same session was not found by a second check and was found by a fresh session; with each check in a fresh session, the 9 marks after the first pass fell to 4 on one net (spacing and end-of-line keep-out within `_128_` on M2) after the second, and a third pass left the same 4, so the check stays at two passes. The new code has not run on this block. A1 has not been built with the mends, so whether these items still fail is not known; A1's own checks and idle power (a target of both revisions) have no figures on this RTL in the tree, and the run 020 rows of `signoff/pending` (M3 items) were not named at `44019e8`.
 - Noted and left: `m_axi_rvalid`, `m_axi_bvalid` and `ring_in_valid` pass through a gate or a clock gate's enable before their first flop, as the specification's port section states. A B that comes after its AW handshake but before the burst's last W beat, which AXI4 forbids, is counted (design review U3).
 - With three lanes the 16-entry line table holds about nine valid entries at most, so entries 10 to 15 are never taken (found while analysing the surviving mutants); left as the plan sized it.
 - Data slew was closed on runs 022 and 023 without the sizing ECO (`ECO_SIZING = 0`); `flow/eco_size.tcl` and `flow/eco_size_route.tcl` stay in the tree unused, and were last run on run 019's database at `02562c3`.
